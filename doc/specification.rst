@@ -1,0 +1,705 @@
+TCR block specification
+=======================
+
+The TCR block recovers chip timing and carrier phase for the DVB-S2X maritime
+terminal demodulator. In each core cycle it accepts four complex samples from
+the channel decimator, interpolates up to two chips at the recovered chip
+instants, removes the carrier with a pilot-aided loop, holds each pilot
+interval in SRAM until the next pilot block has been measured, and delivers up
+to two phase-corrected chips to the despreader. The block is one flat macro in
+IHP SG13G2 with eight RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs and runs at
+127.5 MHz (7.843 ns) at the slow corner.
+
+This document is the plan of record. The ports and registers are specified in
+the interface reference (doc/interface.rst), clocks, resets and crossings in
+the clocking reference (doc/clocking.rst), and the floorplan in the floorplan
+reference (doc/floorplan.rst).
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+.. code-block:: text
+
+   smp_* -> input register -> u_window (48 x 24 bit, 4 write, 16 read ports)
+         -> u_lane0, u_lane1 (cubic Farrow, on-time and midpoint per chip)
+         -> u_carrier (derotator, pilot counter, correlator, carrier loop)
+         -> u_buffer (packer, 8 SRAMs as a 2,048-word ring, unpacker,
+                      phase interpolation, output rotators) -> chp_*
+   u_lane0/1 -> u_timing (Gardner detector, loop filter, timing NCO,
+                          read selects) -> u_window read selects
+   cfg_* <-> u_regs (cfg_clk) <-> active configuration and status (clk)
+
+The size parameter ``LANES`` is the number of chips per cycle. The build uses
+``LANES`` = 2. At ``LANES`` = 1 lane 1, its eight read ports, its derotator
+and its output rotator are removed.
+
+Conventions
+-----------
+
+Cycles are ``clk`` cycles. A value that is *registered in cycle c* is held by
+a flip-flop that is loaded at the rising edge that ends cycle c, and it is
+visible from cycle c+1.
+
+All arithmetic is two's complement. The following operators are used
+throughout, on unbounded integers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Notation
+     - Meaning
+   * - ``a >>> k``
+     - floor(a / 2^k) (arithmetic shift, truncation toward minus infinity)
+   * - ``rnd(a, k)``
+     - (a + 2^(k-1)) >>> k, rounding half-up
+   * - ``sat_w(a)``
+     - a clamped to [-(2^(w-1) - 1), 2^(w-1) - 1]; saturation is symmetric, so
+       the code -2^(w-1) never leaves a unit output
+   * - ``wrap_w(a)``
+     - a mod 2^w, read as unsigned
+   * - ``swrap_w(a)``
+     - a mod 2^w, read as signed in [-2^(w-1), 2^(w-1) - 1]
+
+Truncation happens inside the Horner stages only. Every unit output is rounded
+half-up and saturated symmetrically. The Python reference model
+(model/tcr_model.py) implements every formula of this document bit for bit.
+
+Samples, chips and positions
+----------------------------
+
+Sample k of a cycle (k = 0 is the earliest) is in ``smp_i[12k+11:12k]`` and
+``smp_q[12k+11:12k]``, as 12-bit signed integers. ``smp_valid`` qualifies all
+four samples of its cycle. Samples are numbered from 0 after the core reset in
+the order they are accepted.
+
+A *position* is one chip instant placed by the timing NCO. Most positions carry
+a chip. A position that the NCO skips to keep the sample window from overrunning
+(a slip, see `Lag band and slip`_) carries no chip and is called a *hole*.
+Positions are numbered from 0 after the core reset in the order in which they
+enter the derotator. The number is the *position index* n and is kept as a
+16-bit wrapping count. Holes keep their index, so the pilot counter, the phase
+NCO and the chip buffer stay aligned to the transmitted chips across a slip.
+
+Chip values between units are 16-bit signed in units of 1/8 of an input LSB.
+
+Sample window
+-------------
+
+The input register (``u_window``) captures ``smp_valid``, ``smp_i`` and
+``smp_q`` in every cycle while the core is out of reset. While ``rst_n`` is low
+the input register's valid is held low, so no sample is accepted.
+
+The window is a register file of 48 entries of 24 bits ({I[11:0], Q[11:0]}).
+Sample s is stored in entry s mod 48. The write pointer ``wp`` (reset 0)
+advances by 4 modulo 48 after each valid input cycle, so the four samples of the
+input register are written to entries wp to wp+3 in the cycle in which the
+input register holds them. Entries are grouped in twelve write groups of four,
+each behind its own clock gate. The entries have no reset.
+
+There are 16 read ports. Port 8l + 4p + k reads tap k (k = 0 to 3) of point p
+(p = 0 on-time, p = 1 midpoint) of lane l. Each port has a 6-bit select
+register (values 0 to 47) in ``u_timing``. The read is one cycle: from the
+select register through the 48:1 multiplexer into the tap register at the
+Farrow lane's input. A sample is readable from the cycle after the one in which
+it is written.
+
+Timing NCO
+----------
+
+The NCO runs in every cycle. Its state is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - Name
+     - Width
+     - Reset
+     - Meaning
+   * - ``b``
+     - 6
+     - 3
+     - integer part of the next position, as a window entry (0 to 47)
+   * - ``f``
+     - 20
+     - 0
+     - fractional part of the next position, in units of 2^-20 sample
+   * - ``L``
+     - 8 (signed)
+     - -3
+     - lag: samples in the window minus the integer part of the next position
+   * - ``T``
+     - 22
+     - 0x200000
+     - interval between chips in samples, format 2.20 (from the loop filter)
+
+``L`` counts the samples that are in the window in the current cycle, that is,
+those written in earlier cycles. After reset no sample is written and the next
+position is sample 3.0, so ``L`` starts at -3.
+
+Let ``half`` = T >> 1 (T/2 with its last bit dropped, format 1.20). In each
+cycle the NCO considers up to ``LANES`` candidate positions, k = 0 first, and
+with P_k = b_k + f_k / 2^20:
+
+1. Candidate k exists only if k = 0 or candidate k-1 was placed.
+2. Its lag is L_k = L minus the integer advances of the candidates placed
+   before it in this cycle.
+3. If L_k < 3 the candidate is not placed and the cycle ends.
+4. If 3 <= L_k <= 37 the candidate is placed as a chip in lane k.
+5. If L_k > 37 the candidate is placed as a hole in lane k (a slip), and the
+   slip counter ``st_slips`` (16 bits, saturating) counts it.
+6. For a placed candidate, the on-time point is P_k and the midpoint is
+   P_k - half (the midpoint between this position and the previous one).
+   Both are split into a window entry and a 12-bit fraction mu:
+   ``mu = f >> 8`` of the point, and the entry of a midpoint is
+   (b_k - (half >> 20) - borrow) mod 48, where borrow is 1 if
+   f_k < (half mod 2^20).
+7. The position then advances: s = f_k + T, the advance is a_k = s >> 20
+   (0 to 2), f becomes s mod 2^20 and b becomes (b_k + a_k) mod 48.
+
+At the end of the cycle ``L`` becomes L - (sum of a_k) + 4 v, where v is the
+input register's valid in this cycle (its four samples are written at the end
+of the cycle). ``st_lag`` shows ``L``. A cycle in which ``L`` exceeds 41 is
+counted by ``st_overruns`` (16 bits, saturating). No chip is ever placed with
+a lag outside the band, so an overrun stalls chip output and never corrupts a
+chip.
+
+The NCO never places a chip whose newest tap (entry b + 2 of the on-time point)
+has not been written. A chip placed in cycle c is read from the window in
+cycle c+2.
+
+Lag band and slip
+~~~~~~~~~~~~~~~~~
+
+The lag band is 3 to 37 samples. At the low end, L >= 3 means that the newest
+tap of the on-time point, sample B + 2 for B the integer position, is already
+in the window. At the high end, the oldest tap of the midpoint, B - 3, must
+still be in the window when it is read two cycles later, after up to eight more
+samples have been written: 48 - 8 - 3 = 37.
+
+The input must carry at least 2.0 samples per chip on average. At exactly 2.0
+the NCO places two positions in every cycle and the lag stays where it settled
+after start-up, at the low end of the band, because each position is placed as
+soon as its newest tap is written. If the input runs below 2.0 samples per chip,
+the lag grows until it passes 37, and the NCO places one hole, which lowers the
+lag by about two samples. No chip is output for a hole. If the input stays
+below 1.75 samples per chip, holes alone cannot hold the lag, ``st_overruns``
+counts, and no chip is placed until the lag returns into the band.
+
+Read selects
+~~~~~~~~~~~~
+
+In the cycle after the NCO places a position, the select of tap k of each
+point of lane l is registered as (entry - 1 + k) mod 48, for the on-time and
+the midpoint entry. Each read port has its own select register, so the adders
+are replicated per port. The lane's flags (chip, hole, first) and the two mu
+values are registered with the selects and travel down the lane's pipeline
+with the data.
+
+Farrow lanes
+------------
+
+Each lane interpolates its on-time point and its midpoint, for I and Q, with a
+cubic (Catmull-Rom) interpolator in Horner form, so there are four identical
+interpolators per lane. The taps are x_-1, x_0, x_1, x_2 (12-bit signed, from
+taps k = 0 to 3) and mu is the 12-bit fraction (value mu / 4096).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Stage
+     - Operation
+     - Result width
+   * - T1
+     - window read into the tap registers
+     - 4 x 12
+   * - T2
+     - c1 = x_1 - x_-1; c2 = 2 x_-1 - 5 x_0 + 4 x_1 - x_2;
+       c3 = -x_-1 + 3 x_0 - 3 x_1 + x_2; x_0 is carried
+     - 13, 16, 16, 12
+   * - T3
+     - h2 = 16 c2 + ((mu c3) >>> 8)
+     - 21
+   * - T4
+     - h1 = 16 c1 + ((mu h2) >>> 12)
+     - 21
+   * - T5
+     - z = 32 x_0 + ((mu h1) >>> 12); y = sat_16(rnd(z, 2))
+     - 16
+
+The coefficients use shifts and adds only. h2 and h1 are in units of 1/16 of
+an input LSB and z in units of 1/32, so y is in units of 1/8. A lane whose
+position is a hole outputs y = 0 for all four interpolants. The lane's clock
+gate stops its pipeline while none of its stages holds a position.
+
+Chip placed by the NCO in cycle n (T9 of that position) leaves T5 at the end
+of cycle n+6 and enters the derotator (stage K1) in cycle n+7.
+
+Gardner detector and loop filter
+--------------------------------
+
+The error of a chip is taken between the on-time values y of this chip and of
+the previous chip, and the midpoint value m between them:
+
+  e = (yI - yI_prev) * mI + (yQ - yQ_prev) * mQ
+
+The previous chip is the last chip placed before it. The error is 0 for the
+first chip after the core reset and for a chip whose previous position is a
+hole. In lane 1 the previous chip is lane 0's chip of the same cycle. The
+subtraction is folded into the multiplier's partial products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Operation
+   * - T6
+     - the four products (17 x 16 bits) are registered
+   * - T7
+     - e_cycle = sat_20((e_0 + e_1) >>> 12), the sum over the chips of the
+       cycle (0 for a cycle without chips)
+   * - T8
+     - acc = sat_28(acc + (e_cycle >>> TL_KI)); v = sat_22((e_cycle >>> TL_KP)
+       + (acc >>> 6)) with the new acc; T = min(max(TL_T_NOM - v, 0x1C0000),
+       0x240000)
+   * - T9
+     - NCO step with T (see `Timing NCO`_)
+   * - T10
+     - read-select adders into the select registers
+
+``acc`` resets to 0 and is 28 bits. A positive error means that the chips are
+sampled late, so it shortens the interval. T is registered in T8 in every
+cycle, from the active ``TL_T_NOM`` of that cycle.
+
+Timing loop schedule
+~~~~~~~~~~~~~~~~~~~~
+
+The loop is counted from the window read (T1) to the new base index and
+fractional interval standing in the select registers (end of T10): 10 cycles.
+The errors of the chips placed by the NCO in cycle n change the T that the NCO
+uses in cycle n + 10. The model applies exactly this delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Cycle
+     - Stage
+     - Register
+   * - 1
+     - window read, select to tap register
+     - tap registers (u_lane*)
+   * - 2
+     - Farrow coefficients
+     - c0 to c3
+   * - 3 to 5
+     - three Horner multiply-adds, rounding and saturation in 5
+     - h2, h1, y
+   * - 6
+     - Gardner products, subtraction folded in
+     - four products
+   * - 7
+     - error sum and scaling
+     - e_cycle
+   * - 8
+     - loop filter
+     - acc, T
+   * - 9
+     - NCO step
+     - b, f, L, per-lane entries and mu
+   * - 10
+     - read-select adders
+     - 16 select registers
+
+Carrier loop
+------------
+
+Derotator
+~~~~~~~~~
+
+Each lane's on-time value y enters the derotator (stage K1) with the phase
+theta of its position. The phase is 24 bits (2^24 is one turn). The table
+index is i = (theta >> 14) + ((theta >> 13) & 1) mod 1024, and the table gives
+c = round(16383 cos(2 pi i / 1024)) and s = round(16383 sin(2 pi i / 1024)),
+with round(x) = floor(x + 0.5). The table is generated by
+scripts/gen_tables.py, which both the RTL and the model use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Operation
+   * - K1
+     - the four products yI c, yQ s, yQ c, yI s are registered
+   * - K2
+     - zI = sat_16(rnd(yI c + yQ s, 14)); zQ = sat_16(rnd(yQ c - yI s, 14)); the
+       correlator accumulates the pilot chips of this cycle
+   * - K3
+     - phase detector on a completed block
+   * - K4
+     - loop filter, new frequency word
+   * - K5
+     - phase NCO with the new word
+   * - K6
+     - sine and cosine table
+   * - K7
+     - table output registered at the derotator
+
+A hole passes the derotator with z = 0 and keeps its hole flag.
+
+Phase NCO
+~~~~~~~~~
+
+The NCO holds the phase of the next position, theta_next (24 bits, reset 0),
+and the frequency word w (24 bits signed). Each position, in index order,
+takes theta = theta_next, and theta_next then advances by w modulo 2^24, with
+the w in force in the cycle in which that position enters K1. A hole advances
+the phase like a chip. In one cycle lane 1's phase is lane 0's phase plus w.
+
+Pilot counter
+~~~~~~~~~~~~~
+
+The pilot counter pc counts positions entering K1 while it runs. Position
+values 0 to Lp - 1 form a pilot block and Lp to Lp + N - 1 the data interval
+that follows it, where Lp = ``PL_LEN`` and N = ``PL_INTERVAL``. After Lp + N - 1
+the counter returns to 0. The period is P = Lp + N. Lp and N are taken from the
+active configuration when the counter starts or restarts at a frame strobe, and
+are held until the next such restart. The counter does not run after reset.
+
+The pilot reference of pilot chip j of a block (0 <= j < Lp) is
+pI = -1 if bit 2j of ``PL_SEQ`` is set, else +1, and pQ = -1 if bit 2j+1 is
+set, else +1.
+
+Correlator and phase detector
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each pilot chip of a block the correlator adds z times the conjugate
+reference, CI += zI pI + zQ pQ and CQ += zQ pI - zI pQ, in 24-bit accumulators
+that start from 0 at the block's first position. A hole in a block adds
+nothing. A block is complete when its position Lp - 1 has entered K1. A block
+counts only if its position 0 entered K1 while the counter was running.
+
+The phase detector (K3) gives phi, 16 bits signed (2^16 is one turn), from
+(x, y) = (CI, CQ):
+
+1. If x = y = 0, phi = 0.
+2. ax = |x|, ay = |y| (24-bit unsigned); swap = ay > ax; u = max, v = min.
+3. With z the number of leading zeros of u in 24 bits, U = u << z and
+   V = v << z (24 bits). The table indices are iu = U[22:18] (0 to 31) and
+   iv = V[23:18] (0 to 63).
+4. a = ATAN[iu][iv] with ATAN[i][j] = 0 for j = 0 and
+   round((2^16 / (2 pi)) atan((j + 0.5) / (i + 32.5))) for j > 0, which lies
+   in 0 to 8192 (the first octant).
+5. If swap, a = 16384 - a. If x < 0, a = 32768 - a. If y < 0, a = -a.
+   phi = swrap_16(a).
+
+The detector's resolution is about 1/64 radian near zero phase.
+
+Loop filter and update
+~~~~~~~~~~~~~~~~~~~~~~
+
+The loop is updated once per measured block, in K4:
+
+  F = sat_24(F + ((phi << 8) >>> CL_KI))
+
+  w = sat_24(F + ((phi << 8) >>> CL_KP))
+
+F is the integral frequency word (24 bits signed). The proportional term
+changes only the frequency word, for one interval; the loop never steps the
+phase. The applied phase is therefore continuous and linear within each
+interval, which is the shape that the chip buffer's linear interpolation
+between block phases corrects exactly (see `Phase interpolation`_).
+
+If the last position of a block enters K1 in cycle t, the new w is in force for
+positions entering K1 in cycle t + 7 and later. The positions entering in
+cycles t + 1 to t + 6 still use the old word. This is the carrier loop's
+latency of 7 cycles, from the derotator input to the updated phase at the
+derotator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 1 (t)
+     - derotator product of the block's last chip
+   * - 2
+     - rounding, last correlator accumulation
+   * - 3
+     - phase detector
+   * - 4
+     - loop filter, new w registered
+   * - 5
+     - phase NCO steps with the new w
+   * - 6
+     - sine and cosine table
+   * - 7
+     - table output registered at the derotator
+
+F and w load ``CL_F_INIT`` at the core reset and whenever a configuration is
+applied while the block is in acquisition. Before the first measured block, and
+between blocks, the loop holds its state.
+
+With a non-zero update, the first up to 12 positions after a block still run
+on the old word, so the applied phase has a kink there. Its size is at most
+12 |w_new - w_old| phase units, which is below 0.1 degree for any update that
+the default gains make at a residual below 45 degrees. The interpolation does
+not correct it.
+
+Acquisition and tracking
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``st_state`` is 0 (acquisition) from reset until the first frame strobe, 1
+(synchronizing) while the counter runs and no block has been measured since it
+last started, and 2 (tracking) after that.
+
+Each position is given one of three classes as it enters K1:
+
+- *pass*: in acquisition, in synchronizing up to and including the last
+  position of the first complete block, and after a closed segment. A pass
+  position is output as soon as possible, rotated by the loop phase only, with
+  its pilot flag low.
+- *segment*: from the first position after the first complete block on.
+  Segment k holds the data interval after block k and the pilot block k+1 that
+  closes it, N + Lp positions.
+- The first position of a segment is marked *segment start*.
+
+The block measured in synchronizing gives phi_0 and starts a chain. Each later
+block gives phi_k+1 and releases segment k.
+
+Frame strobe
+~~~~~~~~~~~~
+
+The header detector behind the despreader raises ``frm_strobe`` for one cycle
+to report the start of a frame. Because the detector sees chips at the output,
+the strobe is referred to the output:
+
+- Q(c) is the index of the position shown in slot 0 of the chip port in cycle c
+  (see `Output port`_); if no pair is shown in cycle c, it is the index of the
+  slot-0 position of the next pair to be shown.
+- A strobe in cycle t marks position F = wrap_16(Q(t - FRM_DELAY) + FRM_OFFSET)
+  as the first position of a pilot block (pc = 0). ``FRM_DELAY`` is the
+  detector's own latency in cycles, ``FRM_OFFSET`` the distance in positions
+  from the reference chip to the frame's first pilot block.
+
+The decision is made in cycle t + 20 and applies to m, the first position that
+enters K1 in cycle t + 20 or later. Its expected counter value is
+E = wrap_16(m - F) mod P, with P of the active configuration in cycle t + 2.
+F must not lie after m (the distance m - F is read as an unsigned 16-bit
+number). The hardware computes E by a sequential remainder over the 18 cycles
+between.
+
+- If the counter does not run, it starts with pc(m) = E and the state becomes
+  synchronizing.
+- If it runs and pc(m) = E, the strobe is on the grid: it only confirms the
+  count, and ``st_ongrid`` counts it.
+- If it runs and pc(m) differs from E, the strobe is off the grid:
+  ``st_offgrid`` counts it, a segment in progress is closed before m, the
+  counter restarts with pc(m) = E, Lp and N are taken again, and the state
+  becomes synchronizing.
+
+A strobe that arrives while an earlier one is being decided (cycles t + 1 to
+t + 19) is ignored. A strobe during the core reset is ignored. With a commit
+that waits for the frame strobe, the new configuration is active from cycle
+t + 2.
+
+Because the strobe names a slot-0 position, the detector refers every strobe
+to the even position of its pair, and ``FRM_OFFSET`` carries the rest.
+
+Chip buffer
+-----------
+
+Ring and access rule
+~~~~~~~~~~~~~~~~~~~~
+
+The eight SRAMs form four pairs. SRAM 2p and 2p+1 of pair p share address and
+controls and store one 128-bit word of four positions: SRAM 2p holds positions
+0 and 1 of the word (bits [31:0] and [63:32], each {I[15:0], Q[15:0]}) and SRAM
+2p+1 positions 2 and 3. Position n is in word (n >> 2) mod 2048, slot n mod 4.
+Word w is at pair w >> 9, row w mod 512. The ring holds 8,192 positions.
+
+A hole is stored as I = -32768 and Q = 0, a code that no chip takes because
+every unit saturates symmetrically.
+
+Writes are made only in even cycles and reads only in odd cycles, by a parity
+bit that resets to 0 (even) and toggles every cycle. No SRAM ever sees a read
+and a write in one cycle. A packer collects the positions from the derotator
+into words and writes each complete word in the next even cycle. An unpacker
+reads one word in an odd cycle when its output queue has room. At two
+positions per cycle one word every second cycle keeps up in both directions.
+The read data is registered in the channel right at the SRAM's pins, with no
+logic in front, and the 4:1 bank multiplexer between pairs is the next
+pipeline stage.
+
+A word is read only when all four of its positions have been written, so the
+last positions before a pause in the input wait for the word to complete.
+
+Release and occupancy
+~~~~~~~~~~~~~~~~~~~~~
+
+Pass positions are released when written. A segment is released when the
+phase of the block that ends it is known and its phase step is computed. A
+closed segment is released when the phase of the block that starts it is known.
+Reading never passes an unreleased position, so positions leave in index order
+and none is lost, repeated or reordered across a change of class.
+
+In tracking, the occupancy is at most one segment, plus the pilot block, the
+loop latency and the division (about 3,150 positions at N = 3,000 and
+Lp = 64), well inside 8,192, so no configured interval can overrun the ring.
+When the first segment starts, the output pauses while it fills.
+
+Phase interpolation
+~~~~~~~~~~~~~~~~~~~
+
+For segment k with start phase phi_k and end phase phi_k+1, with M = N + Lp:
+
+- D = swrap_16(phi_k+1 - phi_k);
+- delta = D * 2^16 / M, truncated toward zero (32 bits signed);
+- r_0 = wrap_32(phi_k * 2^16 + ((Lp + 1) * delta) >>> 1);
+- r_j+1 = wrap_32(r_j + delta) for position j = 0 to M - 1 of the segment.
+
+The block phases are the residuals at the block centres, and the ramp is
+linear between them, through the pilot block at the segment's end. A closed
+segment uses r_j = phi_k * 2^16 for all its positions.
+
+Output rotator
+~~~~~~~~~~~~~~
+
+The table index is i = (r >> 22) + ((r >> 21) & 1) mod 1024, with the same
+table as the derotator, and
+
+  oI = sat_16(rnd(zI c + zQ s, 14)); oQ = sat_16(rnd(zQ c - zI s, 14))
+
+A pass position is output unchanged (no rotation). The pilot flag is set for
+segment positions j >= N, that is, for the pilot block that ends the segment.
+
+Output port
+~~~~~~~~~~~
+
+Positions leave in pairs (2k, 2k + 1): position 2k in slot 0 and 2k + 1 in
+slot 1, at most one pair per cycle. A hole leaves its slot's valid low. So
+``chp_valid`` is 11 in ordinary traffic, 00 while no pair is shown, and 01 or
+10 only beside a hole.
+
+While ``rst_n`` is low, and while BIST runs, both valids are low.
+
+BIST
+~~~~
+
+BIST drives the macros' own BIST inputs through registers and reads back
+through the functional bank multiplexer. It runs only with the buffer halted
+and both chip valids forced low. Each ``tcr_sram`` wrapper holds the sequencer
+that keeps the datasheet's rule of no access in the cycle before and after
+A_BIST_EN changes. On leaving BIST, the ring pointers, the packer and the
+acquisition state are reset. The port timing is in the interface reference.
+
+Configuration and status
+------------------------
+
+The register port writes a shadow set in the cfg_clk domain. A commit copies it
+into the committed set and transfers that into the core's active set, at once
+or at the next frame strobe. Values outside their range are clamped and flagged.
+The register map, the ranges and the handshakes are in the interface
+reference and the clocking reference.
+
+.. list-table:: Configuration fields
+   :header-rows: 1
+   :widths: 20 10 20 50
+
+   * - Field
+     - Bits
+     - Reset
+     - Range and use
+   * - TL_T_NOM
+     - 22
+     - 0x200000
+     - 0x1C0000 to 0x240000, nominal samples per chip (2.20)
+   * - TL_KP
+     - 4
+     - 8
+     - 0 to 15, timing proportional shift
+   * - TL_KI
+     - 5
+     - 16
+     - 0 to 31, timing integral shift
+   * - CL_KP
+     - 5
+     - 12
+     - 0 to 31, carrier proportional shift
+   * - CL_KI
+     - 5
+     - 18
+     - 0 to 31, carrier integral shift
+   * - CL_F_INIT
+     - 24
+     - 0
+     - signed, initial frequency word
+   * - PL_LEN
+     - 7
+     - 36
+     - 8 to 64, pilot block length Lp
+   * - PL_INTERVAL
+     - 12
+     - 1440
+     - 64 to 3000, data interval N
+   * - PL_SEQ
+     - 128
+     - 0
+     - pilot reference, two bits per chip
+   * - FRM_DELAY
+     - 6
+     - 0
+     - 0 to 63, frame strobe delay in cycles
+   * - FRM_OFFSET
+     - 16
+     - 0
+     - signed, frame strobe offset in positions
+
+Lp and N take effect when the pilot counter starts or restarts. The other
+fields take effect in the cycle after the active set is loaded.
+
+.. list-table:: Status fields (clk domain)
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Meaning
+   * - st_state
+     - 2
+     - 0 acquisition, 1 synchronizing, 2 tracking
+   * - st_slips
+     - 16
+     - holes placed (saturating)
+   * - st_overruns
+     - 16
+     - cycles with L above 41 (saturating)
+   * - st_offgrid
+     - 16
+     - off-grid strobes that restarted the counter (saturating)
+   * - st_ongrid
+     - 16
+     - on-grid strobes (saturating)
+   * - st_t
+     - 22
+     - T
+   * - st_lag
+     - 8
+     - L
+   * - st_freq
+     - 24
+     - F
+   * - st_phase
+     - 16
+     - phi of the last measured block
+
+All status counters reset to 0 with the core.
