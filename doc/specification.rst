@@ -77,13 +77,15 @@ Sample k of a cycle (k = 0 is the earliest) is in ``smp_i[12k+11:12k]`` and
 four samples of its cycle. Samples are numbered from 0 after the core reset in
 the order they are accepted.
 
-A *position* is one chip instant placed by the timing NCO. Most positions carry
-a chip. A position that the NCO skips to keep the sample window from overrunning
-(a slip, see `Lag band and slip`_) carries no chip and is called a *hole*.
-Positions are numbered from 0 after the core reset in the order in which they
-enter the derotator. The number is the *position index* n and is kept as a
-16-bit wrapping count. Holes keep their index, so the pilot counter, the phase
-NCO and the chip buffer stay aligned to the transmitted chips across a slip.
+A *position* is one chip instant of the timing NCO. Positions are numbered
+from 0 after the core reset, in order, and the number is the *position index*
+n, kept as a 16-bit wrapping count. Nearly every position carries a chip. A
+position that the NCO skips to keep the sample window from overrunning (a slip,
+see `Lag band and slip`_) carries no chip and takes no lane: the next chip
+carries a *skip mark* instead, and its index is one higher than it would
+otherwise be. The pilot counter, the phase NCO and the chip buffer count the
+skipped index like a chip, so they stay aligned to the transmitted chips across
+a slip, and a slip costs exactly one chip.
 
 Chip values between units are 16-bit signed in units of 1/8 of an input LSB.
 
@@ -142,32 +144,35 @@ The NCO runs in every cycle. Its state is
 those written in earlier cycles. After reset no sample is written and the next
 position is sample 3.0, so ``L`` starts at -3.
 
-Let ``half`` = T >> 1 (T/2 with its last bit dropped, format 1.20). In each
-cycle the NCO considers up to ``LANES`` candidate positions, k = 0 first, and
-with P_k = b_k + f_k / 2^20:
+Let ``half`` = T >> 1 (T/2 with its last bit dropped, format 1.20). A
+position P = b + f / 2^20 *advances* by s = f + T: the advance is a = s >> 20
+(1 to 3), f becomes s mod 2^20, b becomes (b + a) mod 48 and the lag falls by
+a. In each cycle the NCO does the following, with the state at the start of
+the cycle:
 
-1. Candidate k exists only if k = 0 or candidate k-1 was placed.
-2. Its lag is L_k = L minus the integer advances of the candidates placed
-   before it in this cycle.
-3. If L_k < 3 the candidate is not placed and the cycle ends.
-4. If 3 <= L_k <= 37 the candidate is placed as a chip in lane k.
-5. If L_k > 37 the candidate is placed as a hole in lane k (a slip), and the
-   slip counter ``st_slips`` (16 bits, saturating) counts it.
-6. For a placed candidate, the on-time point is P_k and the midpoint is
-   P_k - half (the midpoint between this position and the previous one).
-   Both are split into a window entry and a 12-bit fraction mu:
-   ``mu = f >> 8`` of the point, and the entry of a midpoint is
-   (b_k - (half >> 20) - borrow) mod 48, where borrow is 1 if
-   f_k < (half mod 2^20).
-7. The position then advances: s = f_k + T, the advance is a_k = s >> 20
-   (0 to 2), f becomes s mod 2^20 and b becomes (b_k + a_k) mod 48.
+1. Slip. If L > 37, the position P is skipped: it advances once, no chip is
+   placed for it, the slip counter ``st_slips`` (16 bits, saturating) counts
+   it, and the skip mark is set. At most one position is skipped per cycle.
+2. Candidates k = 0 to ``LANES`` - 1 follow, in order. Candidate k exists only
+   if k = 0 or candidate k-1 was placed. Its lag L_k is the lag after all
+   advances made so far in this cycle.
+3. If L_k < 3 or L_k > 37 the candidate is not placed and the cycle ends.
+4. Otherwise a chip is placed in lane k. It carries the skip mark if the mark
+   is set, which clears the mark. Its on-time point is P and its midpoint is
+   P - half (the midpoint between this chip and the previous position). Both
+   are split into a window entry and a 12-bit fraction mu = f >> 8 of the
+   point. The entry of a midpoint is (b - (half >> 20) - borrow) mod 48, where
+   borrow is 1 if f < (half mod 2^20). The position then advances.
 
-At the end of the cycle ``L`` becomes L - (sum of a_k) + 4 v, where v is the
-input register's valid in this cycle (its four samples are written at the end
-of the cycle). ``st_lag`` shows ``L``. A cycle in which ``L`` exceeds 41 is
-counted by ``st_overruns`` (16 bits, saturating). No chip is ever placed with
-a lag outside the band, so an overrun stalls chip output and never corrupts a
-chip.
+A mark that finds no chip in its cycle stays set for the first chip of a later
+cycle.
+
+At the end of the cycle ``L`` becomes L - (sum of the advances) + 4 v, where
+v is the input register's valid in this cycle (its four samples are written at
+the end of the cycle). ``L`` is kept in 8 bits, signed. ``st_lag`` shows ``L``.
+A cycle that starts with ``L`` above 41 is counted by ``st_overruns`` (16 bits,
+saturating). No chip is ever placed with a lag outside the band, so an overrun
+stalls chip output and never corrupts a chip.
 
 The NCO never places a chip whose newest tap (entry b + 2 of the on-time point)
 has not been written. A chip placed in cycle c is read from the window in
@@ -183,21 +188,21 @@ still be in the window when it is read two cycles later, after up to eight more
 samples have been written: 48 - 8 - 3 = 37.
 
 The input must carry at least 2.0 samples per chip on average. At exactly 2.0
-the NCO places two positions in every cycle and the lag stays where it settled
-after start-up, at the low end of the band, because each position is placed as
+the NCO places two chips in every cycle and the lag stays where it settled
+after start-up, at the low end of the band, because each chip is placed as
 soon as its newest tap is written. If the input runs below 2.0 samples per chip,
-the lag grows until it passes 37, and the NCO places one hole, which lowers the
-lag by about two samples. No chip is output for a hole. If the input stays
-below 1.75 samples per chip, holes alone cannot hold the lag, ``st_overruns``
-counts, and no chip is placed until the lag returns into the band.
+the lag grows until it passes 37, and the NCO skips one position, which lowers
+the lag by about two samples. No chip is output for a skipped position. Below
+1.75 samples per chip T is clamped, the timing loop cannot follow the chips,
+and the lag is held only by skipping.
 
 Read selects
 ~~~~~~~~~~~~
 
-In the cycle after the NCO places a position, the select of tap k of each
-point of lane l is registered as (entry - 1 + k) mod 48, for the on-time and
-the midpoint entry. Each read port has its own select register, so the adders
-are replicated per port. The lane's flags (chip, hole, first) and the two mu
+In the cycle after the NCO places a chip, the select of tap k of each point
+of lane l is registered as (entry - 1 + k) mod 48, for the on-time and the
+midpoint entry. Each read port has its own select register, so the adders are
+replicated per port. The lane's flags (chip, skip mark, first) and the two mu
 values are registered with the selects and travel down the lane's pipeline
 with the data.
 
@@ -234,9 +239,10 @@ taps k = 0 to 3) and mu is the 12-bit fraction (value mu / 4096).
      - 16
 
 The coefficients use shifts and adds only. h2 and h1 are in units of 1/16 of
-an input LSB and z in units of 1/32, so y is in units of 1/8. A lane whose
-position is a hole outputs y = 0 for all four interpolants. The lane's clock
-gate stops its pipeline while none of its stages holds a position.
+an input LSB and z in units of 1/32, so y is in units of 1/8. With 12-bit taps
+|y| never exceeds 20,479, so the output saturation never acts; it is kept so
+that the unit's output rule is the same as every other unit's. The lane's clock
+gate stops its pipeline while none of its stages holds a chip.
 
 Chip placed by the NCO in cycle n (T9 of that position) leaves T5 at the end
 of cycle n+6 and enters the derotator (stage K1) in cycle n+7.
@@ -250,9 +256,9 @@ the previous chip, and the midpoint value m between them:
   e = (yI - yI_prev) * mI + (yQ - yQ_prev) * mQ
 
 The previous chip is the last chip placed before it. The error is 0 for the
-first chip after the core reset and for a chip whose previous position is a
-hole. In lane 1 the previous chip is lane 0's chip of the same cycle. The
-subtraction is folded into the multiplier's partial products.
+first chip after the core reset and for a chip with a skip mark, whose previous
+position was skipped. In lane 1 the previous chip is lane 0's chip of the same
+cycle. The subtraction is folded into the multiplier's partial products.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +274,7 @@ subtraction is folded into the multiplier's partial products.
    * - T8
      - acc = sat_28(acc + (e_cycle >>> TL_KI)); v = sat_22((e_cycle >>> TL_KP)
        + (acc >>> 6)) with the new acc; T = min(max(TL_T_NOM - v, 0x1C0000),
-       0x240000)
+       0x240000), with TL_T_NOM - v taken as a signed number
    * - T9
      - NCO step with T (see `Timing NCO`_)
    * - T10
@@ -353,7 +359,7 @@ scripts/gen_tables.py, which both the RTL and the model use.
    * - K7
      - table output registered at the derotator
 
-A hole passes the derotator with z = 0 and keeps its hole flag.
+A chip with a skip mark is derotated like any other chip.
 
 Phase NCO
 ~~~~~~~~~
@@ -361,13 +367,17 @@ Phase NCO
 The NCO holds the phase of the next position, theta_next (24 bits, reset 0),
 and the frequency word w (24 bits signed). Each position, in index order,
 takes theta = theta_next, and theta_next then advances by w modulo 2^24, with
-the w in force in the cycle in which that position enters K1. A hole advances
-the phase like a chip. In one cycle lane 1's phase is lane 0's phase plus w.
+the w in force in the cycle in which that position's chip enters K1. A skipped
+position advances the phase like a chip, in the cycle of the chip that carries
+its mark, so that chip's phase is two steps after the previous chip's. In one
+cycle lane 1's phase is lane 0's phase plus w, or plus 2w if lane 1's chip
+carries a skip mark.
 
 Pilot counter
 ~~~~~~~~~~~~~
 
-The pilot counter pc counts positions entering K1 while it runs. Position
+The pilot counter pc counts positions entering K1 while it runs, a skipped
+position with the chip that carries its mark. Position
 values 0 to Lp - 1 form a pilot block and Lp to Lp + N - 1 the data interval
 that follows it, where Lp = ``PL_LEN`` and N = ``PL_INTERVAL``. After Lp + N - 1
 the counter returns to 0. The period is P = Lp + N. Lp and N are taken from the
@@ -383,9 +393,10 @@ Correlator and phase detector
 
 For each pilot chip of a block the correlator adds z times the conjugate
 reference, CI += zI pI + zQ pQ and CQ += zQ pI - zI pQ, in 24-bit accumulators
-that start from 0 at the block's first position. A hole in a block adds
-nothing. A block is complete when its position Lp - 1 has entered K1. A block
-counts only if its position 0 entered K1 while the counter was running.
+that start from 0 at the block's first position. A skipped position in a block
+adds nothing. A block is complete when its position Lp - 1 has entered K1
+(with the chip that carries its mark, if it was skipped). A block counts only
+if its position 0 entered K1 while the counter was running.
 
 The phase detector (K3) gives phi, 16 bits signed (2^16 is one turn), from
 (x, y) = (CI, CQ):
@@ -397,11 +408,13 @@ The phase detector (K3) gives phi, 16 bits signed (2^16 is one turn), from
    iv = V[23:18] (0 to 63).
 4. a = ATAN[iu][iv] with ATAN[i][j] = 0 for j = 0 and
    round((2^16 / (2 pi)) atan((j + 0.5) / (i + 32.5))) for j > 0, which lies
-   in 0 to 8192 (the first octant).
+   in 0 to 8192 (the first octant) for every index pair that step 3 can
+   give (iv <= iu + 32).
 5. If swap, a = 16384 - a. If x < 0, a = 32768 - a. If y < 0, a = -a.
    phi = swrap_16(a).
 
-The detector's resolution is about 1/64 radian near zero phase.
+A table column spans 1/64 to 1/32 radian and column 0 reads 0, so the
+detector's error is at most 1/32 radian.
 
 Loop filter and update
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -449,11 +462,10 @@ F and w load ``CL_F_INIT`` at the core reset and whenever a configuration is
 applied while the block is in acquisition. Before the first measured block, and
 between blocks, the loop holds its state.
 
-With a non-zero update, the first up to 12 positions after a block still run
-on the old word, so the applied phase has a kink there. Its size is at most
-12 |w_new - w_old| phase units, which is below 0.1 degree for any update that
-the default gains make at a residual below 45 degrees. The interpolation does
-not correct it.
+Up to 13 positions after a block's last one still run on the old word, and
+phi is taken at the block centre, so the applied phase leaves the interpolated
+line by at most (Lp/2 + 13) |w_new - w_old|. At a residual of 45 degrees this
+is 0.85 degree with the default gains. The interpolation does not correct it.
 
 Acquisition and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,16 +495,16 @@ The header detector behind the despreader raises ``frm_strobe`` for one cycle
 to report the start of a frame. Because the detector sees chips at the output,
 the strobe is referred to the output:
 
-- Q(c) is the index of the position shown in slot 0 of the chip port in cycle c
+- Q(c) is the index of the chip shown in slot 0 of the chip port in cycle c
   (see `Output port`_); if no pair is shown in cycle c, it is the index of the
-  slot-0 position of the next pair to be shown.
+  slot-0 chip of the next pair to be shown.
 - A strobe in cycle t marks position F = wrap_16(Q(t - FRM_DELAY) + FRM_OFFSET)
   as the first position of a pilot block (pc = 0). ``FRM_DELAY`` is the
   detector's own latency in cycles, ``FRM_OFFSET`` the distance in positions
   from the reference chip to the frame's first pilot block.
 
-The decision is made in cycle t + 20 and applies to m, the first position that
-enters K1 in cycle t + 20 or later. Its expected counter value is
+The decision is made in cycle t + 20 and applies to m, the index of the first
+chip that enters K1 in cycle t + 20 or later. Its expected counter value is
 E = wrap_16(m - F) mod P, with P of the active configuration in cycle t + 2.
 F must not lie after m (the distance m - F is read as an unsigned 16-bit
 number). The hardware computes E by a sequential remainder over the 18 cycles
@@ -512,8 +524,8 @@ t + 19) is ignored. A strobe during the core reset is ignored. With a commit
 that waits for the frame strobe, the new configuration is active from cycle
 t + 2.
 
-Because the strobe names a slot-0 position, the detector refers every strobe
-to the even position of its pair, and ``FRM_OFFSET`` carries the rest.
+Because the strobe names a slot-0 chip, the detector refers every strobe to
+the first chip of its pair, and ``FRM_OFFSET`` carries the rest.
 
 Chip buffer
 -----------
@@ -522,26 +534,31 @@ Ring and access rule
 ~~~~~~~~~~~~~~~~~~~~
 
 The eight SRAMs form four pairs. SRAM 2p and 2p+1 of pair p share address and
-controls and store one 128-bit word of four positions: SRAM 2p holds positions
-0 and 1 of the word (bits [31:0] and [63:32], each {I[15:0], Q[15:0]}) and SRAM
-2p+1 positions 2 and 3. Position n is in word (n >> 2) mod 2048, slot n mod 4.
-Word w is at pair w >> 9, row w mod 512. The ring holds 8,192 positions.
+controls and store one 128-bit word of four chips: SRAM 2p holds chips 0 and 1
+of the word (bits [31:0] and [63:32], each {I[15:0], Q[15:0]}) and SRAM 2p+1
+chips 2 and 3. The ring stores chips only, in order, and a chip's ring address
+a counts the chips written since the ring was last emptied (at reset and on
+leaving BIST). Chip a is in word (a >> 2) mod 2048, slot a mod 4, and word w is
+at pair w >> 9, row w mod 512. The ring holds 8,192 chips.
 
-A hole is stored as I = -32768 and Q = 0, a code that no chip takes because
-every unit saturates symmetrically.
+Skip marks are not stored in the words. The write side records the ring
+address of each marked chip in a queue of eight entries, and the read side
+takes the mark back from it, so the read side knows the index of every chip it
+reads. Eight marks cover the ring's occupancy at any input of 1.99 samples per
+chip or more.
 
 Writes are made only in even cycles and reads only in odd cycles, by a parity
 bit that resets to 0 (even) and toggles every cycle. No SRAM ever sees a read
-and a write in one cycle. A packer collects the positions from the derotator
-into words and writes each complete word in the next even cycle. An unpacker
-reads one word in an odd cycle when its output queue has room. At two
-positions per cycle one word every second cycle keeps up in both directions.
+and a write in one cycle. A packer collects the chips from the derotator into
+words and writes each complete word in the next even cycle. An unpacker reads
+one word in an odd cycle when its output queue has room. At two chips per
+cycle one word every second cycle keeps up in both directions.
 The read data is registered in the channel right at the SRAM's pins, with no
 logic in front, and the 4:1 bank multiplexer between pairs is the next
 pipeline stage.
 
-A word is read only when all four of its positions have been written, so the
-last positions before a pause in the input wait for the word to complete.
+A word is read only when all four of its chips have been written, so the last
+chips before a pause in the input wait for the word to complete.
 
 Release and occupancy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -565,7 +582,8 @@ For segment k with start phase phi_k and end phase phi_k+1, with M = N + Lp:
 - D = swrap_16(phi_k+1 - phi_k);
 - delta = D * 2^16 / M, truncated toward zero (32 bits signed);
 - r_0 = wrap_32(phi_k * 2^16 + ((Lp + 1) * delta) >>> 1);
-- r_j+1 = wrap_32(r_j + delta) for position j = 0 to M - 1 of the segment.
+- r_j+1 = wrap_32(r_j + delta) for position j = 0 to M - 1 of the segment,
+  so a chip with a skip mark is two steps after the chip before it.
 
 The block phases are the residuals at the block centres, and the ramp is
 linear between them, through the pilot block at the segment's end. A closed
@@ -579,16 +597,17 @@ table as the derotator, and
 
   oI = sat_16(rnd(zI c + zQ s, 14)); oQ = sat_16(rnd(zQ c - zI s, 14))
 
-A pass position is output unchanged (no rotation). The pilot flag is set for
-segment positions j >= N, that is, for the pilot block that ends the segment.
+A pass chip is output unchanged (no rotation). The pilot flag is set for a
+segment chip at j >= N, that is, for the pilot block that ends the segment. A
+closed segment keeps these flags, and its ramp stays at phi_k.
 
 Output port
 ~~~~~~~~~~~
 
-Positions leave in pairs (2k, 2k + 1): position 2k in slot 0 and 2k + 1 in
-slot 1, at most one pair per cycle. A hole leaves its slot's valid low. So
-``chp_valid`` is 11 in ordinary traffic, 00 while no pair is shown, and 01 or
-10 only beside a hole.
+Chips leave in pairs of ring addresses (2k, 2k + 1): chip 2k in slot 0 and
+2k + 1 in slot 1, at most one pair per cycle, so ``chp_valid`` is 11 while a
+pair is shown and 00 otherwise. A pair leaves only when both of its chips are
+released.
 
 While ``rst_n`` is low, and while BIST runs, both valids are low.
 
@@ -625,19 +644,19 @@ reference and the clocking reference.
      - 0x1C0000 to 0x240000, nominal samples per chip (2.20)
    * - TL_KP
      - 4
-     - 8
+     - 2
      - 0 to 15, timing proportional shift
    * - TL_KI
      - 5
-     - 16
+     - 7
      - 0 to 31, timing integral shift
    * - CL_KP
      - 5
-     - 12
+     - 11
      - 0 to 31, carrier proportional shift
    * - CL_KI
      - 5
-     - 18
+     - 13
      - 0 to 31, carrier integral shift
    * - CL_F_INIT
      - 24
@@ -679,7 +698,7 @@ fields take effect in the cycle after the active set is loaded.
      - 0 acquisition, 1 synchronizing, 2 tracking
    * - st_slips
      - 16
-     - holes placed (saturating)
+     - positions skipped (saturating)
    * - st_overruns
      - 16
      - cycles with L above 41 (saturating)

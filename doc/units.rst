@@ -51,16 +51,16 @@ u_lane0, u_lane1 (tcr_farrow)
      - in
      - 192
      - the lane's eight read ports, on-time taps 0 to 3 then midpoint taps
-   * - sel_pos, sel_hole, sel_first
+   * - sel_pos, sel_skip, sel_first
      - in
      - 1 each
-     - a position is present, it is a hole, its Gardner error is 0; registered
-       with the selects (T10)
+     - a chip is present, it carries a skip mark, its Gardner error is 0;
+       registered with the selects (T10)
    * - sel_mu_on, sel_mu_mid
      - in
      - 12 each
      - fractions of the on-time point and the midpoint (T10)
-   * - out_pos, out_hole, out_first
+   * - out_pos, out_skip, out_first
      - out
      - 1 each
      - flags at the end of T5
@@ -84,7 +84,7 @@ u_timing (tcr_timing)
      - in
      - 1
      - from u_window
-   * - lane_pos, lane_hole, lane_first
+   * - lane_pos, lane_skip, lane_first
      - in
      - LANES each
      - the lanes' out_* flags
@@ -100,7 +100,7 @@ u_timing (tcr_timing)
      - out
      - 48 LANES
      - select registers
-   * - sel_pos, sel_hole, sel_first
+   * - sel_pos, sel_skip, sel_first
      - out
      - LANES each
      - per lane, registered with the selects
@@ -124,19 +124,19 @@ u_carrier (tcr_carrier)
      - Dir
      - Width
      - Meaning
-   * - lane_pos, lane_hole
+   * - lane_pos, lane_skip
      - in
      - LANES each
-     - the lanes' out_pos and out_hole (derotator input, K1)
+     - the lanes' out_pos and out_skip (derotator input, K1)
    * - lane_on_i, lane_on_q
      - in
      - 16 LANES each
      - the lanes' on-time interpolants
-   * - sel_pos
+   * - sel_pos, sel_skip
      - in
-     - LANES
-     - u_timing's sel_pos: these positions enter K1 five cycles later, so the
-       phase NCO can run three cycles ahead of the derotator
+     - LANES each
+     - u_timing's sel_pos and sel_skip: these chips enter K1 five cycles later,
+       so the phase NCO can run three cycles ahead of the derotator
    * - frm_strobe
      - in
      - 1
@@ -167,19 +167,22 @@ u_carrier (tcr_carrier)
      - 1
      - the registered strobe (a pulse in cycle t + 1), for a commit that waits
        for the strobe
-   * - wr_pos, wr_hole, wr_pass, wr_seg_start
+   * - wr_pos, wr_skip, wr_pass, wr_seg_start
      - out
      - LANES each
-     - per lane at the end of K2: a position is present, it is a hole, its
-       class is pass, it starts a segment
+     - per lane at the end of K2: a chip is present, it carries a skip mark
+       (its index is two above the previous chip's), its class is pass, its
+       position starts a segment (for a marked chip: the skipped position or
+       the chip's own)
    * - wr_i, wr_q
      - out
      - 16 LANES each
-     - derotated values z (0 for a hole)
+     - derotated values z
    * - wr_n
      - out
      - 16
-     - index of the position in lane 0 (lane 1 holds wr_n + 1)
+     - index of the chip in lane 0 (lane 1 holds wr_n + 1, or wr_n + 2 if it
+       carries a skip mark)
    * - seg_len, seg_lp, seg_n
      - out
      - 13, 7, 12

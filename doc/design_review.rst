@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and
+again later by a second reading of the plan. Each finding below names the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. A finding is covered only once that test exists and passes
+on the current design; until then the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Fixed ping-pong halves: for intervals of 900 to 1,000 chips the drain
+       of one half and the refill of the same half meet in one 512-word SRAM.
+     - high
+     - Pairs of SRAMs hold 4-position words, writes only in even cycles and
+       reads only in odd cycles, one ring of 8,192 positions without halves.
+     - bench run ``intervals`` (shortest and longest interval) with the
+       buffer's assertion that no macro reads and writes in one cycle; not
+       yet covered
+   * - R2
+     - No chip leaves before the first frame strobe, but the strobe needs
+       chips: a start-up deadlock. A strobe in mid-interval made an interval
+       too long for a half.
+     - high
+     - Acquisition pass-through, strobe processing with start, confirm and
+       close, the strobe's time base in output positions.
+     - bench run ``strobes``; not yet covered
+   * - R3
+     - BIST switched A_BIST_EN in the cycle of a functional access, BIST data
+       could reach the chip port, and SRAM enables were random in reset and
+       shift.
+     - high
+     - Sequencer in each ``tcr_sram``, buffer halted and valids low in BIST,
+       enables held low in reset and in scan mode.
+     - SRAM unit bench with the access-rule assertion, bench run ``bist``,
+       four-state reset simulation; not yet covered
+   * - R4
+     - Crossings lost or repeated a transfer when one domain alone was reset,
+       ``cfg_ack`` could hang, a write during a copy could tear the set.
+     - high
+     - Four-phase handshakes resetting to idle, resets synchronized into the
+       other domain, defined answers while the core is in reset, reload of the
+       committed set.
+     - register unit bench and bench run ``resets``; not yet covered
+   * - R5
+     - Multi-register changes took effect one register at a time, and an
+       out-of-range interval was accepted.
+     - medium
+     - Shadow set with commit, at once or at the strobe; clamping with a flag.
+     - bench run ``config``; not yet covered
+   * - R6
+     - At exactly 2.0 samples per chip the window never drains a lag gained
+       in settling, and a small adverse rate overruns it.
+     - high
+     - Input of at least 2.0 samples per chip, NCO at the low end of the lag
+       band, holes (slips) at its top, counted.
+     - bench runs ``workload`` (no hole, 1.999 chips per cycle or more) and
+       ``slip``; not yet covered
+   * - R7
+     - A loop update in every cycle bends the phase across a pilot block and
+       biases its estimate.
+     - medium
+     - One update per block, after its last pilot chip, in force from a fixed
+       cycle.
+     - bench run ``workload`` with a frequency offset, bit-exact against the
+       model; not yet covered
+   * - R8
+     - The outline arithmetic gave 57% utilization for a 62% target.
+     - low
+     - Outline derived from synthesis at RTL freeze.
+     - floorplan target check; not yet covered
+   * - R9
+     - The SRAM read stage has about 0.45 ns of slack, not 0.7 ns.
+     - medium
+     - No logic before the read register, which sits in the channel at the
+       pins; the SRAM clock early by about 0.3 ns.
+     - routed slow-corner slack of the SRAM read paths and the clock-tree
+       report; not yet covered
+   * - R10
+     - The block used the whole IR-drop budget that the chip's grid shares.
+     - medium
+     - Grid designed for about 2%, limit kept at 3%, the figure in the
+       integration notes.
+     - sign-off IR-drop report; not yet covered
+   * - R11
+     - North-edge pins spread over the SRAM stacks, where Metal1 to Metal4 are
+       blocked.
+     - low
+     - Every north pin between the stacks.
+     - floorplan target check (pin spans); not yet covered
+   * - R12
+     - Two timing-loop stages (Gardner products, error sum with loop filter)
+       do not fit one cycle each.
+     - medium
+     - The reserve cycle is spent: products, error sum and loop filter have a
+       cycle each, and the loop is 10 cycles.
+     - latency bench ``timing_loop_cycles`` and the placed slack of those
+       stages; not yet covered
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A correct frame strobe in tracking carries the buffer's delay, so a
+       strobe timed for acquisition misses the pilot grid by hundreds of
+       chips and breaks lock in every frame.
+     - high
+     - The strobe is referred to the output: it marks the position shown in
+       slot 0 a configured number of cycles earlier, and the counter is
+       checked against that position's distance to the derotator input.
+     - bench run ``strobes`` (a correct strobe in tracking is on the grid);
+       not yet covered
+   * - S2
+     - A slip shifts the pilot counter by one chip until the next strobe, so
+       every later block correlates one chip out of step.
+     - high
+     - A slip places a hole: a position without a chip that the pilot
+       counter, the phase NCO and the buffer count like a chip.
+     - bench run ``slip`` (pilot flags on the right chips after a hole); not
+       yet covered
+   * - S3
+     - If the carrier update steps the phase, interpolating between block
+       phases over-rotates the chips after the step.
+     - medium
+     - The update changes only the frequency word; the applied phase is
+       continuous and linear in each interval.
+     - bench run ``workload`` with a frequency offset; not yet covered
+   * - S4
+     - A core reset, or a commit held during one, reloads shadow writes that
+       were never committed.
+     - high
+     - A committed copy in the cfg_clk domain, loaded only by a commit, is the
+       only source of transfers and reloads.
+     - register unit bench and bench run ``config``; not yet covered
+   * - S5
+     - A configuration reset during a commit leaves a mixed or metastable
+       active set in the running core.
+     - high
+     - The core captures into a staging set and makes it active only after
+       the reset synchronizer's delay with no configuration reset seen.
+     - register unit bench and bench run ``resets``; not yet covered
