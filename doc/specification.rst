@@ -153,6 +153,11 @@ the cycle:
 1. Slip. If L > 37, the position P is skipped: it advances once, no chip is
    placed for it, the slip counter ``st_slips`` (16 bits, saturating) counts
    it, and the skip mark is set. At most one position is skipped per cycle.
+   If the mark is still set from an earlier skip, the new skip is counted but
+   takes no index, because a mark stands for exactly one skipped position,
+   and the pilot grid falls one chip behind until a frame strobe restarts the
+   counter. At ``LANES`` = 2 a skip is always followed by a chip in the same
+   cycle, so this can happen only at ``LANES`` = 1.
 2. Candidates k = 0 to ``LANES`` - 1 follow, in order. Candidate k exists only
    if k = 0 or candidate k-1 was placed. Its lag L_k is the lag after all
    advances made so far in this cycle.
@@ -425,7 +430,8 @@ The loop is updated once per measured block, in K4:
 
   w = sat_24(F + ((phi << 8) >>> CL_KP))
 
-F is the integral frequency word (24 bits signed). The proportional term
+F is the integral frequency word (24 bits signed). The gains are those of the
+active configuration in K4. The proportional term
 changes only the frequency word, for one interval; the loop never steps the
 phase. The applied phase is therefore continuous and linear within each
 interval, which is the shape that the chip buffer's linear interpolation
@@ -459,7 +465,10 @@ derotator:
      - table output registered at the derotator
 
 F and w load ``CL_F_INIT`` at the core reset and whenever a configuration is
-applied while the block is in acquisition. Before the first measured block, and
+applied while the block is in acquisition. For a configuration that becomes
+active in cycle a, F shows the new value from cycle a + 1 and the new w is in
+force for chips entering K1 in cycle a + 4 and later, because the phase NCO
+runs three cycles ahead of the derotator. Before the first measured block, and
 between blocks, the loop holds its state.
 
 Up to 13 positions after a block's last one still run on the old word, and
@@ -503,8 +512,8 @@ the strobe is referred to the output:
   detector's own latency in cycles, ``FRM_OFFSET`` the distance in positions
   from the reference chip to the frame's first pilot block.
 
-The decision is made in cycle t + 20 and applies to m, the index of the first
-chip that enters K1 in cycle t + 20 or later. Its expected counter value is
+The decision is made with the first chip that enters K1 in cycle t + 20 or
+later, and applies to its index m. Its expected counter value is
 E = wrap_16(m - F) mod P, with P of the active configuration in cycle t + 2.
 F must not lie after m (the distance m - F is read as an unsigned 16-bit
 number). The hardware computes E by a sequential remainder over the 18 cycles
@@ -519,10 +528,11 @@ between.
   counter restarts with pc(m) = E, Lp and N are taken again, and the state
   becomes synchronizing.
 
-A strobe that arrives while an earlier one is being decided (cycles t + 1 to
-t + 19) is ignored. A strobe during the core reset is ignored. With a commit
-that waits for the frame strobe, the new configuration is active from cycle
-t + 2.
+A strobe that arrives while an earlier one is being decided, from cycle t + 1
+until the decision is made, is ignored, and so is a strobe during the core
+reset or while BIST runs. ``frm_seen`` pulses in cycle t + 1 for each strobe
+that is accepted, and a commit that waits for the frame strobe makes the new
+configuration active from cycle t + 2.
 
 Because the strobe names a slot-0 chip, the detector refers every strobe to
 the first chip of its pair, and ``FRM_OFFSET`` carries the rest.
@@ -542,10 +552,12 @@ leaving BIST). Chip a is in word (a >> 2) mod 2048, slot a mod 4, and word w is
 at pair w >> 9, row w mod 512. The ring holds 8,192 chips.
 
 Skip marks are not stored in the words. The write side records the ring
-address of each marked chip in a queue of eight entries, and the read side
-takes the mark back from it, so the read side knows the index of every chip it
-reads. Eight marks cover the ring's occupancy at any input of 1.99 samples per
-chip or more.
+address of each marked chip in a queue of 16 entries, and the read side takes
+the mark back from it, so the read side knows the index of every chip it reads.
+Sixteen marks cover the ring's occupancy at N = 3,000 and Lp = 64 for any input
+of 1.99 samples per chip or more. A mark that finds the queue full is lost, and
+the chips after it then carry an index one too low until the ring empties; this
+needs an input below its specified range for thousands of cycles.
 
 Writes are made only in even cycles and reads only in odd cycles, by a parity
 bit that resets to 0 (even) and toggles every cycle. No SRAM ever sees a read
@@ -616,7 +628,11 @@ BIST
 
 BIST drives the macros' own BIST inputs through registers and reads back
 through the functional bank multiplexer. It runs only with the buffer halted
-and both chip valids forced low. Each ``tcr_sram`` wrapper holds the sequencer
+and both chip valids forced low. While it runs the carrier returns to
+acquisition, stops its pilot counter and drops a pending strobe decision, and
+the chips that reach the buffer are dropped. The position index, F, w and the
+phase keep running. The header detector must give no strobe within
+``FRM_DELAY`` cycles after BIST ends, since the chip it would name was dropped. Each ``tcr_sram`` wrapper holds the sequencer
 that keeps the datasheet's rule of no access in the cycle before and after
 A_BIST_EN changes. On leaving BIST, the ring pointers, the packer and the
 acquisition state are reset. The port timing is in the interface reference.

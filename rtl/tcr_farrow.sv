@@ -5,13 +5,13 @@ module tcr_farrow (
 
   input  logic [191:0]       rd_data,
   input  logic               sel_pos,
-  input  logic               sel_hole,
+  input  logic               sel_skip,
   input  logic               sel_first,
   input  logic [11:0]        sel_mu_on,
   input  logic [11:0]        sel_mu_mid,
 
   output logic               out_pos,
-  output logic               out_hole,
+  output logic               out_skip,
   output logic               out_first,
   output logic signed [15:0] out_on_i,
   output logic signed [15:0] out_on_q,
@@ -21,23 +21,23 @@ module tcr_farrow (
 
   // flags, on the free clock
   logic [4:1] pos_stage;
-  logic [4:1] hole_stage;
+  logic [4:1] skip_stage;
   logic [4:1] first_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pos_stage <= '0;
-      hole_stage <= '0;
+      skip_stage <= '0;
       first_stage <= '0;
       out_pos <= 1'b0;
-      out_hole <= 1'b0;
+      out_skip <= 1'b0;
       out_first <= 1'b0;
     end else begin
       pos_stage <= {pos_stage[3:1], sel_pos};
-      hole_stage <= {hole_stage[3:1], sel_hole};
+      skip_stage <= {skip_stage[3:1], sel_skip};
       first_stage <= {first_stage[3:1], sel_first};
       out_pos <= pos_stage[4];
-      out_hole <= hole_stage[4];
+      out_skip <= skip_stage[4];
       out_first <= first_stage[4];
     end
   end
@@ -87,7 +87,6 @@ module tcr_farrow (
   tcr_farrow_cubic u_on_i (
     .clk   (lane_clk),
     .tap   (on_tap_i),
-    .hole  (hole_stage[1]),
     .mu_h2 (mu_on_stage[2]),
     .mu_h1 (mu_on_stage[3]),
     .mu_z  (mu_on_stage[4]),
@@ -97,7 +96,6 @@ module tcr_farrow (
   tcr_farrow_cubic u_on_q (
     .clk   (lane_clk),
     .tap   (on_tap_q),
-    .hole  (hole_stage[1]),
     .mu_h2 (mu_on_stage[2]),
     .mu_h1 (mu_on_stage[3]),
     .mu_z  (mu_on_stage[4]),
@@ -107,7 +105,6 @@ module tcr_farrow (
   tcr_farrow_cubic u_mid_i (
     .clk   (lane_clk),
     .tap   (mid_tap_i),
-    .hole  (hole_stage[1]),
     .mu_h2 (mu_mid_stage[2]),
     .mu_h1 (mu_mid_stage[3]),
     .mu_z  (mu_mid_stage[4]),
@@ -117,7 +114,6 @@ module tcr_farrow (
   tcr_farrow_cubic u_mid_q (
     .clk   (lane_clk),
     .tap   (mid_tap_q),
-    .hole  (hole_stage[1]),
     .mu_h2 (mu_mid_stage[2]),
     .mu_h1 (mu_mid_stage[3]),
     .mu_z  (mu_mid_stage[4]),

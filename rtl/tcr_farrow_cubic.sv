@@ -2,7 +2,6 @@ module tcr_farrow_cubic (
   input  logic               clk,
 
   input  logic [47:0]        tap,
-  input  logic               hole,
   input  logic [11:0]        mu_h2,
   input  logic [11:0]        mu_h1,
   input  logic [11:0]        mu_z,
@@ -37,19 +36,11 @@ module tcr_farrow_cubic (
   logic signed [15:0] c3_t2;
   logic signed [11:0] x0_t2;
 
-  // a hole zeroes its coefficients, so every later stage yields 0
   always_ff @(posedge clk) begin
-    if (hole) begin
-      c1_t2 <= '0;
-      c2_t2 <= '0;
-      c3_t2 <= '0;
-      x0_t2 <= '0;
-    end else begin
-      c1_t2 <= c1_next;
-      c2_t2 <= c2_next;
-      c3_t2 <= c3_next;
-      x0_t2 <= x_0;
-    end
+    c1_t2 <= c1_next;
+    c2_t2 <= c2_next;
+    c3_t2 <= c3_next;
+    x0_t2 <= x_0;
   end
 
   // T3 h2 = 16 c2 + ((mu c3) >>> 8)

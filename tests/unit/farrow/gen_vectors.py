@@ -15,7 +15,7 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model import stimulus  # noqa: E402
-from model.tcr_model import TcrModel, farrow  # noqa: E402
+from model.tcr_model import FRACTION_BITS, Config, TcrModel, farrow  # noqa: E402
 
 LATENCY = 5
 SAMPLE_MIN = -2048
@@ -46,8 +46,8 @@ class Lane:
         self.values = (0, 0, 0, 0)
         self.hold = False
 
-    def cycle(self, hole=None, first=False, taps=None, mu_on=None, mu_mid=None, expected=None, reset=False):
-        """One cycle, with a position unless hole is None."""
+    def cycle(self, skip=None, first=False, taps=None, mu_on=None, mu_mid=None, expected=None, reset=False):
+        """One cycle, with a chip unless skip is None."""
         if taps is None:
             taps = random_taps()
         if mu_on is None:
@@ -59,7 +59,7 @@ class Lane:
         if reset:
             self.stages = [None] * (LATENCY - 1)
             self.shown = None
-        present = hole is not None
+        present = skip is not None
         busy = present or any(stage is not None for stage in self.stages)
         if self.shown is None:
             flags = (0, 0, 0)
@@ -67,7 +67,7 @@ class Lane:
             flags = (1, int(self.shown[0]), int(self.shown[1]))
             self.values = self.shown[2]
 
-        inputs = (int(present), int(bool(hole)), int(first), mu_on, mu_mid, taps)
+        inputs = (int(present), int(bool(skip)), int(first), mu_on, mu_mid, taps)
         self.lines.append((0 if reset else 1, inputs, flags, self.values, self.hold))
 
         # end of the cycle, the datapath loads only while the lane is busy
@@ -76,13 +76,10 @@ class Lane:
             return
         entering = None
         if present:
-            if hole:
-                values = (0, 0, 0, 0)
-            elif expected is not None:
-                values = expected
-            else:
-                values = interpolate(taps, mu_on, mu_mid)
-            entering = (hole, first, values)
+            values = interpolate(taps, mu_on, mu_mid)
+            if expected is not None and expected != values:
+                raise ValueError(f"model interpolants {expected} differ from farrow() {values}")
+            entering = (skip, first, values)
         self.shown = self.stages[-1]
         self.stages = [entering] + self.stages[:-1]
 
@@ -110,9 +107,10 @@ def corner_taps():
 
 
 def model_positions(cycles, samples_per_chip, gaps, seed, lane):
-    """Positions of one lane from a model run, by the cycle of their window read."""
+    """Chips of one lane from a model run, by the cycle of their window read."""
     source = stimulus.generate(cycles, samples_per_chip=samples_per_chip, gap_probability=gaps, seed=seed)
-    model = TcrModel(lanes=2).run(source.port())
+    config = Config(tl_t_nom=round(samples_per_chip * 2**FRACTION_BITS))
+    model = TcrModel(config, lanes=2).run(source.port())
     placed = {}
     for position in model.positions:
         if position.lane == lane:
@@ -137,7 +135,7 @@ def build(seed):
         lane.cycle(False, False, None, mu, MU_MAX - mu)
     lane.idle(8)
 
-    # random traffic with gaps, holes and long idle runs
+    # random traffic with gaps, skip marks and long idle runs
     for _ in range(1500):
         choice = random.random()
         if choice < 0.03:
@@ -161,8 +159,9 @@ def build(seed):
             lane.cycle(random.random() < 0.2, True)
         lane.idle(8)
 
-    # positions of model runs, above 2.0 samples per chip and at 2.0 with input gaps
-    for samples_per_chip, gaps, offset, number in ((2.05, 0.0, 1, 0), (2.0, 0.2, 2, 1)):
+    # chips of model runs, above 2.0 samples per chip, at 2.0 with input gaps,
+    # and below 2.0, where positions are skipped from about cycle 330 on
+    for samples_per_chip, gaps, offset, number in ((2.05, 0.0, 1, 0), (2.0, 0.2, 2, 1), (1.95, 0.0, 3, 0)):
         cycles = 1200
         placed = model_positions(cycles, samples_per_chip, gaps, seed + offset, number)
         for cycle in range(cycles):
@@ -172,7 +171,7 @@ def build(seed):
                 continue
             taps = list(zip(position.taps_i, position.taps_q))
             expected = (position.on_i, position.on_q, position.mid_i, position.mid_q)
-            lane.cycle(position.hole, position.first, taps, position.mu_on, position.mu_mid, expected)
+            lane.cycle(position.skip, position.first, taps, position.mu_on, position.mu_mid, expected)
     lane.idle(8)
     return lane.lines
 
@@ -188,8 +187,8 @@ def write(lines, path):
     with open(path, "w") as handle:
         handle.write(f"{len(lines):x}\n")
         for cycle, (reset_n, inputs, flags, values, hold) in enumerate(lines):
-            pos, hole, first, mu_on, mu_mid, taps = inputs
-            text = [f"{cycle:x}", f"{reset_n:x}", f"{pos:x}", f"{hole:x}", f"{first:x}", f"{mu_on:03x}", f"{mu_mid:03x}"]
+            pos, skip, first, mu_on, mu_mid, taps = inputs
+            text = [f"{cycle:x}", f"{reset_n:x}", f"{pos:x}", f"{skip:x}", f"{first:x}", f"{mu_on:03x}", f"{mu_mid:03x}"]
             text.append(f"{pack_taps(taps):048x}")
             text += [f"{flag:x}" for flag in flags]
             text.append(f"{int(hold):x}")
@@ -204,7 +203,8 @@ def main():
     args = parser.parse_args()
     lines = build(args.seed)
     write(lines, args.output)
-    print(f"{len(lines)} cycles written to {args.output}")
+    marked = sum(1 for _, inputs, _, _, _ in lines if inputs[0] and inputs[1])
+    print(f"{len(lines)} cycles written to {args.output}, {marked} chips with a skip mark")
 
 
 if __name__ == "__main__":

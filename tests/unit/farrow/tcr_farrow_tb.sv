@@ -11,12 +11,12 @@ module tcr_farrow_tb;
   logic               scan_mode = 1'b0;
   logic [191:0]       rd_data = '0;
   logic               sel_pos = 1'b0;
-  logic               sel_hole = 1'b0;
+  logic               sel_skip = 1'b0;
   logic               sel_first = 1'b0;
   logic [11:0]        sel_mu_on = '0;
   logic [11:0]        sel_mu_mid = '0;
   logic               out_pos;
-  logic               out_hole;
+  logic               out_skip;
   logic               out_first;
   logic signed [15:0] out_on_i;
   logic signed [15:0] out_on_q;
@@ -29,12 +29,12 @@ module tcr_farrow_tb;
     .scan_mode  (scan_mode),
     .rd_data    (rd_data),
     .sel_pos    (sel_pos),
-    .sel_hole   (sel_hole),
+    .sel_skip   (sel_skip),
     .sel_first  (sel_first),
     .sel_mu_on  (sel_mu_on),
     .sel_mu_mid (sel_mu_mid),
     .out_pos    (out_pos),
-    .out_hole   (out_hole),
+    .out_skip   (out_skip),
     .out_first  (out_first),
     .out_on_i   (out_on_i),
     .out_on_q   (out_on_q),
@@ -48,13 +48,13 @@ module tcr_farrow_tb;
   int           vector_cycle;
   logic         vector_rst_n;
   logic         vector_pos;
-  logic         vector_hole;
+  logic         vector_skip;
   logic         vector_first;
   logic [11:0]  vector_mu_on;
   logic [11:0]  vector_mu_mid;
   logic [191:0] vector_data;
   logic         expect_pos;
-  logic         expect_hole;
+  logic         expect_skip;
   logic         expect_first;
   logic         expect_hold;
   logic [15:0]  expect_on_i;
@@ -105,8 +105,8 @@ module tcr_farrow_tb;
         $fatal(1);
       end
       fields = $sscanf(text, "%h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h",
-                       vector_cycle, vector_rst_n, vector_pos, vector_hole, vector_first, vector_mu_on, vector_mu_mid,
-                       vector_data, expect_pos, expect_hole, expect_first, expect_hold,
+                       vector_cycle, vector_rst_n, vector_pos, vector_skip, vector_first, vector_mu_on, vector_mu_mid,
+                       vector_data, expect_pos, expect_skip, expect_first, expect_hold,
                        expect_on_i, expect_on_q, expect_mid_i, expect_mid_q);
       if (fields != FIELDS || vector_cycle != line) begin
         $display("BENCH FAIL: line %0d of %s is not cycle %0d with 16 fields", line + 2, path, line);
@@ -117,7 +117,7 @@ module tcr_farrow_tb;
       #1;
       rst_n = vector_rst_n;
       sel_pos = vector_pos;
-      sel_hole = vector_hole;
+      sel_skip = vector_skip;
       sel_first = vector_first;
       sel_mu_on = vector_mu_on;
       sel_mu_mid = vector_mu_mid;
@@ -125,12 +125,12 @@ module tcr_farrow_tb;
 
       // compare in the low phase
       @(negedge clk);
-      expect_flags = {expect_pos, expect_hole, expect_first};
+      expect_flags = {expect_pos, expect_skip, expect_first};
       expect_values = {expect_on_i, expect_on_q, expect_mid_i, expect_mid_q};
-      shown_flags = {out_pos, out_hole, out_first};
+      shown_flags = {out_pos, out_skip, out_first};
       shown_values = {out_on_i, out_on_q, out_mid_i, out_mid_q};
       if (shown_flags !== expect_flags)
-        mismatch("flags pos, hole, first", 64'(shown_flags), 64'(expect_flags));
+        mismatch("flags pos, skip, first", 64'(shown_flags), 64'(expect_flags));
       if (expect_flags[2]) begin
         value_checks++;
         if (shown_values !== expect_values)

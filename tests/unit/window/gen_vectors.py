@@ -3,7 +3,9 @@
 
 Each line is one cycle: reset, the sample port and the read selects, then the
 ports to check, the input register's valid and the read data expected in that
-cycle. A port is checked once its entry has been written since the start.
+cycle. A port is checked once its entry has been written since the start. The
+last part reads with the selects of the chips that the model's NCO places
+while it skips positions at the top of the lag band.
 """
 
 import argparse
@@ -14,7 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model.tcr_model import WINDOW_SIZE, TcrModel  # noqa: E402
+from model.tcr_model import FRACTION_BITS, WINDOW_SIZE, Config, TcrModel  # noqa: E402
 
 SAMPLE_MIN = -2048
 SAMPLE_MAX = 2047
@@ -27,6 +29,34 @@ class Window:
         self.model = TcrModel(lanes=lanes)
         self.written = []
         self.lines = []
+        self.sample_count = 0
+        self.numbers = [None] * WINDOW_SIZE
+        self.nco_reads = 0
+
+    def restart(self, config):
+        """A fresh model after a core reset. Its NCO places the reads, and the entries keep their values."""
+        window = self.model.window
+        self.model = TcrModel(config, lanes=self.lanes)
+        self.model.window = list(window)
+        self.sample_count = 0
+        self.numbers = [None] * WINDOW_SIZE
+
+    def nco_selects(self):
+        """Selects of the chips read in this cycle, with the sample numbers they must find."""
+        placed = self.model.placed.get(self.model.cycle - 2, [])
+        if not placed:
+            return None, None
+        selects = [0] * self.ports
+        wanted = {}
+        for position in placed:
+            interval = self.model.cycles[position.nco_cycle].interval
+            base = position.sample_position >> FRACTION_BITS
+            middle = (position.sample_position - (interval >> 1)) >> FRACTION_BITS
+            numbers = [base - 1 + k for k in range(4)] + [middle - 1 + k for k in range(4)]
+            for port, select in enumerate(position.selects):
+                selects[8 * position.lane + port] = select
+                wanted[8 * position.lane + port] = numbers[port]
+        return selects, wanted
 
     def cycle(self, valid, reset=False, selects=None):
         model = self.model
@@ -41,11 +71,21 @@ class Window:
 
         samples_i = [random_sample() for _ in range(4)]
         samples_q = [random_sample() for _ in range(4)]
+        wanted = None
+        if selects == "nco":
+            selects, wanted = self.nco_selects()
         if selects is None:
             selects = [self.pick() for _ in range(self.ports)]
         check = [select in self.written for select in selects]
         data = [model.window[select] for select in selects]
         self.lines.append((0 if reset else 1, valid, samples_i, samples_q, selects, check, model.in_valid, data))
+
+        # a read placed by the nco must find the sample that its chip names
+        if wanted:
+            for port, number in wanted.items():
+                if self.numbers[selects[port]] != number:
+                    raise ValueError(f"cycle {model.cycle}: port {port} reads sample {self.numbers[selects[port]]}, not {number}")
+                self.nco_reads += 1
 
         # entries written at the end of this cycle, newest last
         if model.in_valid:
@@ -54,6 +94,8 @@ class Window:
                 if entry in self.written:
                     self.written.remove(entry)
                 self.written.append(entry)
+                self.numbers[entry] = self.sample_count + k
+            self.sample_count += 4
         model.step(accepted, samples_i, samples_q)
 
     def pick(self):
@@ -101,10 +143,22 @@ def build(lanes, seed):
         for _ in range(random.randint(3, 20)):
             window.cycle(1)
 
-    # random traffic to the end
+    # random traffic
     for _ in range(1500):
         window.cycle(int(random.random() < 0.9))
-    return window.lines
+
+    # reads placed by the nco at T = 1.9375, so the lag climbs to the top of the
+    # band after some 270 cycles and positions are skipped from then on; one lane
+    # gets every other cycle
+    for _ in range(2):
+        window.cycle(1, reset=True)
+    window.restart(Config(tl_t_nom=0x1F0000, tl_kp=15, tl_ki=31))
+    for cycle in range(900):
+        window.cycle(1 if lanes == 2 else 1 - cycle % 2, selects="nco")
+    if window.model.st_slips == 0 or window.model.st_overruns:
+        raise ValueError(f"{window.model.st_slips} skips and {window.model.st_overruns} overruns in the nco reads")
+    window.slips = window.model.st_slips
+    return window
 
 
 def pack(values, width):
@@ -140,9 +194,9 @@ def main():
     parser.add_argument("--lanes", type=int, choices=(1, 2), default=2)
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    lines = build(args.lanes, args.seed)
-    write(lines, args.lanes, args.output)
-    print(f"{len(lines)} cycles written to {args.output}")
+    window = build(args.lanes, args.seed)
+    write(window.lines, args.lanes, args.output)
+    print(f"{len(window.lines)} cycles written to {args.output}, {window.nco_reads} reads placed by the NCO, {window.slips} skips")
 
 
 if __name__ == "__main__":
