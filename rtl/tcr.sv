@@ -88,14 +88,14 @@ module tcr #(
 
   // timing to lanes
   logic [LANES-1:0]      sel_pos;
-  logic [LANES-1:0]      sel_hole;
+  logic [LANES-1:0]      sel_skip;
   logic [LANES-1:0]      sel_first;
   logic [12*LANES-1:0]   sel_mu_on;
   logic [12*LANES-1:0]   sel_mu_mid;
 
   // lanes out
   logic [LANES-1:0]      lane_pos;
-  logic [LANES-1:0]      lane_hole;
+  logic [LANES-1:0]      lane_skip;
   logic [LANES-1:0]      lane_first;
   logic [16*LANES-1:0]   lane_on_i;
   logic [16*LANES-1:0]   lane_on_q;
@@ -104,7 +104,7 @@ module tcr #(
 
   // carrier to buffer
   logic [LANES-1:0]      wr_pos;
-  logic [LANES-1:0]      wr_hole;
+  logic [LANES-1:0]      wr_skip;
   logic [LANES-1:0]      wr_pass;
   logic [LANES-1:0]      wr_seg_start;
   logic [16*LANES-1:0]   wr_i;
@@ -137,12 +137,12 @@ module tcr #(
     .scan_mode (scan_mode),
     .rd_data   (rd_data[191:0]),
     .sel_pos   (sel_pos[0]),
-    .sel_hole  (sel_hole[0]),
+    .sel_skip  (sel_skip[0]),
     .sel_first (sel_first[0]),
     .sel_mu_on (sel_mu_on[11:0]),
     .sel_mu_mid(sel_mu_mid[11:0]),
     .out_pos   (lane_pos[0]),
-    .out_hole  (lane_hole[0]),
+    .out_skip  (lane_skip[0]),
     .out_first (lane_first[0]),
     .out_on_i  (lane_on_i[15:0]),
     .out_on_q  (lane_on_q[15:0]),
@@ -157,12 +157,12 @@ module tcr #(
       .scan_mode (scan_mode),
       .rd_data   (rd_data[383:192]),
       .sel_pos   (sel_pos[1]),
-      .sel_hole  (sel_hole[1]),
+      .sel_skip  (sel_skip[1]),
       .sel_first (sel_first[1]),
       .sel_mu_on (sel_mu_on[23:12]),
       .sel_mu_mid(sel_mu_mid[23:12]),
       .out_pos   (lane_pos[1]),
-      .out_hole  (lane_hole[1]),
+      .out_skip  (lane_skip[1]),
       .out_first (lane_first[1]),
       .out_on_i  (lane_on_i[31:16]),
       .out_on_q  (lane_on_q[31:16]),
@@ -177,7 +177,7 @@ module tcr #(
     .scan_mode   (scan_mode),
     .in_valid    (in_valid),
     .lane_pos    (lane_pos),
-    .lane_hole   (lane_hole),
+    .lane_skip   (lane_skip),
     .lane_first  (lane_first),
     .lane_on_i   (lane_on_i),
     .lane_on_q   (lane_on_q),
@@ -188,7 +188,7 @@ module tcr #(
     .cfg_tl_ki   (cfg_tl_ki),
     .rd_sel      (rd_sel),
     .sel_pos     (sel_pos),
-    .sel_hole    (sel_hole),
+    .sel_skip    (sel_skip),
     .sel_first   (sel_first),
     .sel_mu_on   (sel_mu_on),
     .sel_mu_mid  (sel_mu_mid),
@@ -203,10 +203,11 @@ module tcr #(
     .rst_n          (rst_core_n),
     .scan_mode      (scan_mode),
     .lane_pos       (lane_pos),
-    .lane_hole      (lane_hole),
+    .lane_skip      (lane_skip),
     .lane_on_i      (lane_on_i),
     .lane_on_q      (lane_on_q),
     .sel_pos        (sel_pos),
+    .sel_skip       (sel_skip),
     .frm_strobe     (frm_strobe),
     .out_q          (out_q),
     .bist_hold      (bist_hold),
@@ -221,7 +222,7 @@ module tcr #(
     .cfg_applied    (cfg_applied),
     .frm_seen       (frm_seen),
     .wr_pos         (wr_pos),
-    .wr_hole        (wr_hole),
+    .wr_skip        (wr_skip),
     .wr_pass        (wr_pass),
     .wr_seg_start   (wr_seg_start),
     .wr_i           (wr_i),
@@ -245,7 +246,7 @@ module tcr #(
     .rst_n       (rst_core_n),
     .scan_mode   (scan_mode),
     .wr_pos      (wr_pos),
-    .wr_hole     (wr_hole),
+    .wr_skip     (wr_skip),
     .wr_pass     (wr_pass),
     .wr_seg_start(wr_seg_start),
     .wr_i        (wr_i),
