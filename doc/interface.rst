@@ -1,0 +1,411 @@
+Interface reference
+===================
+
+Register port
+-------------
+
+The register port is a request and acknowledge slave on ``cfg_clk``. The port
+samples its inputs and launches its outputs on the rising edge of ``cfg_clk``,
+and the inputs must be stable from 10 ns after that edge until the next one.
+The port's logic and the shadow and committed sets are reset by ``cfg_rst_n``.
+The clocking reference gives the resets, their lengths and the crossings to
+the core.
+
+.. list-table:: Register port signals
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``cfg_clk``
+     - in
+     - 1
+     - port clock, 50 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - configuration reset, active low
+   * - ``cfg_req``
+     - in
+     - 1
+     - request, held high by the master until it samples ``cfg_ack`` high
+   * - ``cfg_we``
+     - in
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``cfg_addr``
+     - in
+     - 8
+     - register address, one address for each 32-bit register
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - acknowledge, a registered pulse of one ``cfg_clk`` cycle
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - read data, registered, valid in the cycle in which ``cfg_ack`` is high
+
+Transfers
+~~~~~~~~~
+
+A transfer begins at the first rising edge of ``cfg_clk`` that samples
+``cfg_req`` high while ``cfg_ack`` is low. From that edge until the edge at
+which it samples ``cfg_ack`` high, the master keeps ``cfg_req`` high and
+``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` unchanged. The port raises
+``cfg_ack`` for exactly one cycle per transfer. In that cycle ``cfg_rdata``
+holds the data of a read. A write leaves ``cfg_rdata`` unchanged. The port
+ignores ``cfg_req`` in the cycle in which ``cfg_ack`` is high, so the master can
+drop ``cfg_req`` after the acknowledging edge or present its next transfer at
+once with ``cfg_req`` still high.
+
+Edges are counted from the edge that begins the transfer, which is edge 1. A
+transfer that is answered at once is acknowledged at edge 1 (``cfg_ack`` is
+high in the cycle after it), and the master samples ``cfg_ack`` at edge 2.
+Every transfer is answered at once except these two:
+
+- a write to ``COMMIT`` while an earlier commit or a reload is still being
+  transferred to the core,
+- a read of a core status register while the core runs.
+
+With both clocks at their nominal periods each of them is acknowledged at
+edge 12 at the latest. While ``cfg_rst_n`` is low, and until its synchronized
+release, ``cfg_ack`` stays low and no transfer begins. A transfer that a
+configuration reset interrupts is lost and must be repeated.
+
+Registers
+---------
+
+Register map
+~~~~~~~~~~~~
+
+Bits not listed are read as 0 and ignored on writes. A read of an unmapped
+address returns 0 and a write to it is ignored; both are answered at once.
+``RW`` registers belong to the shadow set and read back the value written,
+before any range limit. ``RO`` registers ignore writes.
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 9 16 9 13 8 45
+
+   * - Address
+     - Register
+     - Bits
+     - Reset
+     - Access
+     - Contents
+   * - 0x00
+     - ``TL_T_NOM``
+     - [21:0]
+     - 0x200000
+     - RW
+     - nominal samples per chip, unsigned 2.20
+   * - 0x01
+     - ``TL_KP``
+     - [3:0]
+     - 2
+     - RW
+     - timing loop proportional shift
+   * - 0x02
+     - ``TL_KI``
+     - [4:0]
+     - 7
+     - RW
+     - timing loop integral shift
+   * - 0x03
+     - ``CL_KP``
+     - [4:0]
+     - 11
+     - RW
+     - carrier loop proportional shift
+   * - 0x04
+     - ``CL_KI``
+     - [4:0]
+     - 13
+     - RW
+     - carrier loop integral shift
+   * - 0x05
+     - ``CL_F_INIT``
+     - [23:0]
+     - 0
+     - RW
+     - initial carrier frequency word, signed (read without sign extension)
+   * - 0x06
+     - ``PL_LEN``
+     - [6:0]
+     - 36
+     - RW
+     - pilot block length in chips
+   * - 0x07
+     - ``PL_INTERVAL``
+     - [11:0]
+     - 1440
+     - RW
+     - data chips between pilot blocks
+   * - 0x08 to 0x0B
+     - ``PL_SEQ0`` to ``PL_SEQ3``
+     - [31:0]
+     - 0
+     - RW
+     - pilot sequence, ``PL_SEQn`` holds bits [32n+31:32n]
+   * - 0x0C
+     - ``FRM_DELAY``
+     - [5:0]
+     - 0
+     - RW
+     - frame strobe delay in cycles
+   * - 0x0D
+     - ``FRM_OFFSET``
+     - [15:0]
+     - 0
+     - RW
+     - frame strobe offset in chips, signed (read without sign extension)
+   * - 0x10
+     - ``COMMIT``
+     - [0]
+     - 0
+     - WO
+     - a write commits the shadow set; bit 0 is ``AT_STROBE``; reads return 0
+   * - 0x11
+     - ``STATUS``
+     - [3:0]
+     - see below
+     - RO, W1C
+     - port and transfer status
+   * - 0x20
+     - ``ST_STATE``
+     - [1:0]
+     - 0
+     - RO
+     - ``st_state``
+   * - 0x21
+     - ``ST_SLIPS``
+     - [15:0]
+     - 0
+     - RO
+     - ``st_slips``
+   * - 0x22
+     - ``ST_OVERRUNS``
+     - [15:0]
+     - 0
+     - RO
+     - ``st_overruns``
+   * - 0x23
+     - ``ST_OFFGRID``
+     - [15:0]
+     - 0
+     - RO
+     - ``st_offgrid``
+   * - 0x24
+     - ``ST_ONGRID``
+     - [15:0]
+     - 0
+     - RO
+     - ``st_ongrid``
+   * - 0x25
+     - ``ST_T``
+     - [21:0]
+     - 0
+     - RO
+     - ``st_t``
+   * - 0x26
+     - ``ST_LAG``
+     - [7:0]
+     - 0
+     - RO
+     - ``st_lag``
+   * - 0x27
+     - ``ST_FREQ``
+     - [23:0]
+     - 0
+     - RO
+     - ``st_freq``
+   * - 0x28
+     - ``ST_PHASE``
+     - [15:0]
+     - 0
+     - RO
+     - ``st_phase``
+
+The core status registers 0x20 to 0x28 also carry ``CORE_RESET`` in bit 31.
+A read of one of them while the core is in reset returns 0x80000000.
+
+Range limits
+~~~~~~~~~~~~
+
+Three fields have a range narrower than their width. When a commit loads the
+committed copy, a value below its range is replaced by the lower limit and a
+value above it by the upper limit, and ``CLAMPED`` is set. The shadow register
+keeps the value as written. Every other field takes its whole width.
+
+.. list-table:: Range limits
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Field
+     - Lower limit
+     - Upper limit
+   * - ``TL_T_NOM``
+     - 0x1C0000 (1.75)
+     - 0x240000 (2.25)
+   * - ``PL_LEN``
+     - 8
+     - 64
+   * - ``PL_INTERVAL``
+     - 64
+     - 3000
+
+STATUS
+~~~~~~
+
+.. list-table:: STATUS bits
+   :header-rows: 1
+   :widths: 8 22 12 58
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - ``CORE_RESET``
+     - RO
+     - the core is in reset, as seen through a synchronizer on ``cfg_clk``
+   * - 1
+     - ``COMMIT_PENDING``
+     - RO
+     - a committed set has not yet taken effect in the core, or the core has
+       not yet loaded the committed set since its reset
+   * - 2
+     - ``CLAMPED``
+     - W1C
+     - a commit replaced an out-of-range value; set until a write with bit 2
+       high
+   * - 3
+     - ``CFG_RESET_SEEN``
+     - RO
+     - the core has seen a configuration reset since a set last took effect
+
+After a configuration reset alone ``STATUS`` reads 0x8, and after both resets
+it reads 0x0 once the core has loaded its set. The flags are read through
+synchronizers, so each follows its cause within three ``cfg_clk`` cycles.
+
+Active configuration
+~~~~~~~~~~~~~~~~~~~~
+
+The core side of ``u_regs`` presents the active set as one output for each
+field, on ``clk``. Each output is a register. All of them change together, at
+one ``clk`` edge, and ``cfg_applied`` is high in the cycle that follows that
+edge, the first cycle in which the new values stand. The outputs take their
+reset values while the core is in reset.
+
+.. list-table:: Active configuration outputs
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Port
+     - Width
+     - Field
+   * - ``cfg_tl_t_nom``
+     - 22
+     - ``TL_T_NOM`` after its range limit
+   * - ``cfg_tl_kp``, ``cfg_tl_ki``
+     - 4, 5
+     - ``TL_KP``, ``TL_KI``
+   * - ``cfg_cl_kp``, ``cfg_cl_ki``
+     - 5, 5
+     - ``CL_KP``, ``CL_KI``
+   * - ``cfg_cl_f_init``
+     - 24
+     - ``CL_F_INIT``
+   * - ``cfg_pl_len``, ``cfg_pl_interval``
+     - 7, 12
+     - ``PL_LEN``, ``PL_INTERVAL`` after their range limits
+   * - ``cfg_pl_seq``
+     - 128
+     - ``PL_SEQ3`` to ``PL_SEQ0``
+   * - ``cfg_frm_delay``, ``cfg_frm_offset``
+     - 6, 16
+     - ``FRM_DELAY``, ``FRM_OFFSET``
+   * - ``cfg_applied``
+     - 1
+     - a new set took effect at the last edge
+
+Commit
+~~~~~~
+
+Writes to the ``RW`` registers only change the shadow set. A write to
+``COMMIT`` loads the shadow set, after the range limits, into the committed
+copy at the edge that acknowledges the write, and starts its transfer to the
+core. The core holds the transferred set in a staging set until it takes
+effect.
+
+With ``AT_STROBE`` = 0 the set takes effect at a ``clk`` edge at most one
+``cfg_clk`` period plus seven ``clk`` periods (74.9 ns) after the edge that
+acknowledged the commit. With ``AT_STROBE`` = 1 it is staged by the same time,
+and takes effect at the first ``clk`` edge after that which samples
+``frm_strobe_seen`` high. Since ``frm_seen`` pulses in cycle t + 1 for a strobe
+in cycle t, the new set stands from cycle t + 2. A strobe that comes before the
+set is staged does not count for it.
+
+The core only ever loads the committed copy, as a whole. A write to the shadow
+set after a commit, or during its transfer, reaches the core only with the next
+commit, and the reload after a core reset also takes the committed copy.
+
+Status snapshot
+~~~~~~~~~~~~~~~
+
+A read of a core status register while the core runs takes a new snapshot of
+every ``st_*`` input in one ``clk`` cycle and returns the addressed field. The
+snapshot is taken after the edge that begins the read and before the edge that
+acknowledges it, so each read returns a value that the input held during the
+read. Two reads return fields of two different snapshots.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+The port serves one transfer at a time. The commit transfer and the status
+snapshot run on their own handshakes, so a transfer in progress in one does not
+delay the other.
+
+.. list-table:: Meeting requests
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Write to a shadow register while a commit is transferred
+     - Acknowledged at once. The shadow set changes, the set in transfer does
+       not.
+   * - Commit while an earlier commit or a reload is transferred
+     - The acknowledge waits until that transfer has ended (edge 12 at the
+       latest). The committed copy is then loaded and a new transfer starts.
+   * - Commit while a set waits for the frame strobe
+     - The new set replaces the waiting one, which never takes effect. A new
+       set with ``AT_STROBE`` = 0 takes effect at once.
+   * - Frame strobe in the cycle in which the core captures a newer set
+     - The waiting set takes effect at that strobe, and the newer set follows
+       by its own ``AT_STROBE``.
+   * - Read of a status register while a commit is transferred
+     - Served normally. Either may finish first.
+   * - Two status reads back to back
+     - The second waits until the first snapshot handshake has returned to
+       idle, within the bound of edge 12.
+   * - Read of a status register while the core is in reset
+     - Answered at once with 0x80000000.
+   * - Read or write of a configuration register while the core is in reset
+     - Served normally, at once.
+   * - Commit while the core is in reset
+     - Answered at once. The committed copy is loaded, ``COMMIT_PENDING`` is
+       set, and the core loads the set when its reset ends, at once whatever
+       ``AT_STROBE`` says.
+   * - Clearing ``CLAMPED`` and a clamping commit
+     - They cannot meet, because the flag is set at the edge that acknowledges
+       the commit.
+
+The outcome of a reset during any of these is given in the clocking reference.
