@@ -33,6 +33,10 @@ NCO_TO_K1 = 7
 CARRIER_LOOP_CYCLES = 7
 STROBE_DECISION_CYCLES = 20
 STROBE_CONFIG_CYCLES = 2
+K1_TO_DETECTOR = 2
+K1_TO_FILTER = 3
+FILTER_TO_WORD = 4
+MARK_QUEUE_ENTRIES = 16
 
 ACQUISITION = 0
 SYNCHRONIZING = 1
@@ -116,6 +120,7 @@ class Position:
     segment: int | None = None
     offset: int | None = None
     number: int = 0
+    dropped: bool = False
 
     @property
     def read_cycle(self):
@@ -158,20 +163,24 @@ class Cycle:
 
 @dataclass(slots=True)
 class Block:
-    """A measured pilot block."""
+    """A measured pilot block. ``frequency`` and ``word`` stay None until the loop filter runs in K4."""
 
     cycle: int
     last_index: int
     corr_i: int
     corr_q: int
     phase: int
-    frequency: int
-    word: int
+    frequency: int | None
+    word: int | None
     first: bool
 
     @property
     def detector_cycle(self):
-        return self.cycle + 2
+        return self.cycle + K1_TO_DETECTOR
+
+    @property
+    def filter_cycle(self):
+        return self.cycle + K1_TO_FILTER
 
     @property
     def apply_cycle(self):
@@ -180,6 +189,13 @@ class Block:
 
 @dataclass(slots=True)
 class Strobe:
+    """A frame strobe in port cycle ``cycle``.
+
+    ``outcome`` is pending until the strobe is taken or ignored in its cycle,
+    and until its decision; then start, ongrid, offgrid, ignored or dropped
+    (by BIST).
+    """
+
     cycle: int
     first_position: int
     period: int | None = None
@@ -187,6 +203,12 @@ class Strobe:
     decision_index: int | None = None
     expected: int | None = None
     outcome: str = "pending"
+    accepted: bool | None = None
+
+    @property
+    def seen_cycle(self):
+        """Cycle of the frm_seen pulse, None for an ignored strobe."""
+        return self.cycle + 1 if self.accepted else None
 
 
 @dataclass(slots=True)
@@ -199,6 +221,7 @@ class Segment:
     phase_end: int | None = None
     closed: bool = False
     released: bool = False
+    dropped: bool = False
 
     @property
     def length(self):
@@ -302,15 +325,23 @@ def strobe_position(config, reference):
 
 
 class TcrModel:
-    """Cycle-based model. Call step() once per cycle, or run() on a whole stimulus."""
+    """Cycle-based model. Call step() once per cycle, or run() on a whole stimulus.
 
-    def __init__(self, config=None, lanes=2, config_changes=()):
+    carrier_step() drives the carrier loop alone with the chips entering K1.
+    """
+
+    def __init__(self, config=None, lanes=2, config_changes=(), bist=()):
         if lanes not in (1, 2):
             raise ValueError("lanes must be 1 or 2")
         self.lanes = lanes
         self.config = (config or Config()).clamped()
         self.config_changes = {cycle: values for cycle, values in config_changes}
+        self.bist = sorted((int(start), int(end)) for start, end in bist)
+        for start, end in self.bist:
+            if end < start:
+                raise ValueError(f"BIST from cycle {start} ends before it starts")
         self.cycle = 0
+        self.driven_by = None
 
         # input register and window
         self.in_valid = 0
@@ -333,12 +364,14 @@ class TcrModel:
         self.skipped = []
         self.skipped_at = {}
         self.placed = {}
+        self.interpolator = farrow
 
         # carrier loop
         self.theta_next = 0
         self.frequency = self.config.cl_f_init
         self.word = self.config.cl_f_init
         self.word_updates = deque()
+        self.filter_updates = deque()
         self.state = ACQUISITION
         self.counter_running = False
         self.counter = 0
@@ -352,12 +385,17 @@ class TcrModel:
         self.segments = []
         self.current_segment = None
         self.strobes = []
-        self.strobe_busy_until = -1
+        self.port_strobes = {}
         self.pending_strobes = deque()
+        self.bist_running = False
 
         # chip buffer in index order
         self.buffer = deque()
         self.outputs = []
+        self.ring_start = 0
+        self.mark_queue = set()
+        self.mark_peak = 0
+        self.lost_marks = []
 
         # status
         self.st_slips = 0
@@ -365,38 +403,91 @@ class TcrModel:
         self.st_offgrid = 0
         self.st_ongrid = 0
 
-    def _config_at(self, cycle):
-        if cycle in self.config_changes:
+    def bist_at(self, cycle):
+        """True if BIST runs in ``cycle`` (each interval includes both of its cycles)."""
+        return any(start <= cycle <= end for start, end in self.bist)
+
+    def _begin_cycle(self, cycle):
+        # the registered state decides whether a new set reloads the loop
+        acquisition = self.state == ACQUISITION
+        changed = cycle in self.config_changes
+        if changed:
             self.config = replace(self.config, **self.config_changes[cycle]).clamped()
-            if self.state == ACQUISITION:
-                self.frequency = self.config.cl_f_init
-                self.word = self.config.cl_f_init
-        return self.config
+        config = self.config
+
+        self._filter(cycle, config)
+        if changed and acquisition:
+            self.frequency = config.cl_f_init
+            self.word_updates.append((cycle + FILTER_TO_WORD, config.cl_f_init))
+
+        running = self.bist_at(cycle)
+        if running and not self.bist_running:
+            self._enter_bist()
+        if running:
+            self._hold_carrier()
+        self.bist_running = running
+
+        for record in self.pending_strobes:
+            if record.cycle + STROBE_CONFIG_CYCLES == cycle:
+                record.period = config.pl_len + config.pl_interval
+        return config
+
+    def _enter_bist(self):
+        # the ring is emptied, so nothing that it holds is ever output
+        for position in self.buffer:
+            position.dropped = True
+        self.buffer.clear()
+        if self.current_segment is not None:
+            self.current_segment.dropped = True
+            self.current_segment = None
+        self.mark_queue.clear()
+        self.ring_start = len(self.outputs)
+
+    def _hold_carrier(self):
+        self.state = ACQUISITION
+        self.counter_running = False
+        self.block_counts = False
+        self.current_segment = None
+        for record in self.pending_strobes:
+            record.outcome = "dropped"
+        self.pending_strobes.clear()
 
     def strobe(self, cycle, first_position=None, reference=None):
-        """Frame strobe in port cycle ``cycle``, naming F directly or by Q(t - FRM_DELAY)."""
+        """Frame strobe in port cycle ``cycle``, naming F directly or by Q(t - FRM_DELAY).
+
+        The strobe is taken or ignored when the model reaches that cycle.
+        """
+        if cycle < self.cycle:
+            raise ValueError(f"strobe in cycle {cycle}, but the model is at cycle {self.cycle}")
         if first_position is None:
             first_position = strobe_position(self.config, reference)
         record = Strobe(int(cycle), wrap(int(first_position), 16))
         self.strobes.append(record)
-        if cycle <= self.strobe_busy_until:
-            record.outcome = "ignored"
-            return record
-        self.strobe_busy_until = cycle + STROBE_DECISION_CYCLES - 1
-        record.decision_cycle = cycle + STROBE_DECISION_CYCLES
-        self.pending_strobes.append(record)
+        self.port_strobes.setdefault(record.cycle, []).append(record)
         return record
 
+    def _accept_strobes(self, cycle):
+        # after this cycle's decision, so a strobe in the decision cycle is taken
+        for record in self.port_strobes.pop(cycle, ()):
+            if self.bist_running or self.pending_strobes:
+                record.outcome = "ignored"
+                record.accepted = False
+                continue
+            record.accepted = True
+            record.decision_cycle = cycle + STROBE_DECISION_CYCLES
+            self.pending_strobes.append(record)
+
     def step(self, valid, samples_i, samples_q):
+        if self.driven_by == "carrier":
+            raise RuntimeError("a model driven by carrier_step() cannot take samples")
+        self.driven_by = "samples"
         cycle = self.cycle
-        config = self._config_at(cycle)
-        for record in self.pending_strobes:
-            if record.cycle + STROBE_CONFIG_CYCLES == cycle:
-                record.period = config.pl_len + config.pl_interval
+        config = self._begin_cycle(cycle)
 
         self._read_lanes(cycle - 2)
         cycle_record = self._nco_step(cycle)
         self._carrier(cycle)
+        self._accept_strobes(cycle)
         self._loop_filter(cycle, config)
 
         # end of cycle: window write, input register
@@ -410,19 +501,65 @@ class TcrModel:
         self.cycle += 1
         return cycle_record
 
+    def carrier_step(self, chips=()):
+        """One cycle of the carrier loop alone.
+
+        ``chips`` lists the chips entering K1 in this cycle in lane order, each
+        as (skip, on_i, on_q). A chip with ``skip`` set carries a skip mark, so
+        the position before it is skipped. Returns the new positions.
+        """
+        if self.driven_by == "samples":
+            raise RuntimeError("a model driven by step() cannot take chips")
+        self.driven_by = "carrier"
+        if len(chips) > self.lanes:
+            raise ValueError(f"{len(chips)} chips for {self.lanes} lanes")
+        cycle = self.cycle
+        self._begin_cycle(cycle)
+
+        entering = []
+        for lane, (skip, on_i, on_q) in enumerate(chips):
+            nco_cycle = cycle - NCO_TO_K1
+            if skip:
+                record = Skip(self.next_index, nco_cycle, 0, 0)
+                self.skipped.append(record)
+                self.skipped_at[record.index] = record
+                self.next_index += 1
+            position = Position(
+                index=self.next_index,
+                lane=lane,
+                nco_cycle=nco_cycle,
+                lag=0,
+                skip=bool(skip),
+                first=bool(skip),
+                sample_position=0,
+                entry_on=0,
+                mu_on=0,
+                entry_mid=0,
+                mu_mid=0,
+                on_i=int(on_i),
+                on_q=int(on_q),
+                number=len(self.positions),
+            )
+            self.positions.append(position)
+            entering.append(position)
+            self.next_index += 1
+        self.placed[cycle - NCO_TO_K1] = entering
+
+        self._carrier(cycle)
+        self._accept_strobes(cycle)
+        self.cycle += 1
+        return entering
+
     def run(self, stimulus, strobes=(), cycles=None):
         """Run port values (valid, samples_i, samples_q) indexed by cycle, up to ``cycles``.
 
         Strobes are (cycle, F). A later call goes on from the cycle where the last one stopped.
         """
-        strobe_at = {}
         for cycle, first_position in strobes:
-            strobe_at.setdefault(cycle, []).append(first_position)
+            self.strobe(cycle, first_position)
         total = len(stimulus) if cycles is None else cycles
         idle = (0, (0, 0, 0, 0), (0, 0, 0, 0))
         for cycle in range(self.cycle, total):
-            for first_position in strobe_at.get(cycle, ()):
-                self.strobe(cycle, first_position)
             valid, samples_i, samples_q = stimulus[cycle] if cycle < len(stimulus) else idle
             self.step(valid, samples_i, samples_q)
         return self
@@ -519,10 +656,10 @@ class TcrModel:
             taps = [self.window[select] for select in position.selects]
             position.taps_i = tuple(tap[0] for tap in taps)
             position.taps_q = tuple(tap[1] for tap in taps)
-            position.on_i = farrow(position.taps_i[:4], position.mu_on)
-            position.on_q = farrow(position.taps_q[:4], position.mu_on)
-            position.mid_i = farrow(position.taps_i[4:], position.mu_mid)
-            position.mid_q = farrow(position.taps_q[4:], position.mu_mid)
+            position.on_i = self.interpolator(position.taps_i[:4], position.mu_on)
+            position.on_q = self.interpolator(position.taps_q[:4], position.mu_on)
+            position.mid_i = self.interpolator(position.taps_i[4:], position.mu_mid)
+            position.mid_q = self.interpolator(position.taps_q[4:], position.mu_mid)
 
         # gardner error, in placement order
         total = 0
@@ -545,6 +682,18 @@ class TcrModel:
         correction = sat((error >> config.tl_kp) + (self.integrator >> 6), 22)
         self.interval = min(max(config.tl_t_nom - correction, T_MIN), T_MAX)
         self.cycles[cycle].integrator = self.integrator
+
+    def _filter(self, cycle, config):
+        # k3 shows phi, k4 takes the gains of the set active in its own cycle
+        for block in self.filter_updates:
+            if block.detector_cycle == cycle:
+                self.last_phase = block.phase
+        while self.filter_updates and self.filter_updates[0].filter_cycle <= cycle:
+            block = self.filter_updates.popleft()
+            self.frequency = sat(self.frequency + ((block.phase << 8) >> config.cl_ki), 24)
+            block.frequency = self.frequency
+            block.word = sat(self.frequency + ((block.phase << 8) >> config.cl_kp), 24)
+            self.word_updates.append((cycle + FILTER_TO_WORD, block.word))
 
     def _carrier(self, cycle):
         while self.word_updates and self.word_updates[0][0] <= cycle:
@@ -616,10 +765,26 @@ class TcrModel:
             position.segment_start = position.offset == 0 or (position.skip and position.offset == 1)
         else:
             position.kind = PASS
-        self.buffer.append(position)
+
+        # the buffer drops every chip that reaches it while BIST runs
+        if self.bist_running:
+            position.dropped = True
+        else:
+            self.buffer.append(position)
+            if position.skip:
+                self._hold_mark(position)
 
         position.counter = self._count(cycle, position.index, position)
         self._release()
+
+    def _hold_mark(self, position):
+        # a mark is taken back when its chip is released, which is no later
+        # than the read, so this occupancy is a lower bound of the buffer's
+        if len(self.mark_queue) >= MARK_QUEUE_ENTRIES:
+            self.lost_marks.append(position.index)
+            return
+        self.mark_queue.add(position.index)
+        self.mark_peak = max(self.mark_peak, len(self.mark_queue))
 
     def _count(self, cycle, index, position):
         """Pilot counter and correlator for one position, the chip or None if it was skipped."""
@@ -641,14 +806,11 @@ class TcrModel:
         return count
 
     def _measure_block(self, cycle, last_index):
-        config = self.config
         phase = phase_detector(swrap(self.corr_i, 24), swrap(self.corr_q, 24))
-        self.frequency = sat(self.frequency + (((phase << 8) >> config.cl_ki)), 24)
-        word = sat(self.frequency + ((phase << 8) >> config.cl_kp), 24)
-        self.word_updates.append((cycle + CARRIER_LOOP_CYCLES, word))
         first = self.state != TRACKING
-        self.blocks.append(Block(cycle, last_index, self.corr_i, self.corr_q, phase, self.frequency, word, first))
-        self.last_phase = phase
+        block = Block(cycle, last_index, self.corr_i, self.corr_q, phase, None, None, first)
+        self.blocks.append(block)
+        self.filter_updates.append(block)
         if self.current_segment is not None:
             self.current_segment.phase_end = phase
             self.current_segment.released = True
@@ -683,6 +845,7 @@ class TcrModel:
             self._output(position, value_i, value_q, offset >= segment.interval, segment.number, ramp[offset])
 
     def _output(self, position, value_i, value_q, pilot, segment, ramp):
+        self.mark_queue.discard(position.index)
         self.outputs.append(
             Output(
                 position.index,
@@ -693,7 +856,7 @@ class TcrModel:
                 position.kind,
                 segment,
                 ramp,
-                len(self.outputs),
+                len(self.outputs) - self.ring_start,
             )
         )
 

@@ -11,36 +11,26 @@ import cmath
 import math
 import random
 import sys
-from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model.arith import wrap  # noqa: E402
-from model.tcr_model import (  # noqa: E402
-    ACQUISITION,
-    NCO_TO_K1,
-    SEGMENT,
-    STROBE_CONFIG_CYCLES,
-    STROBE_DECISION_CYCLES,
-    Config,
-    Position,
-    TcrModel,
-)
+from model.tcr_model import ACQUISITION, SEGMENT, STROBE_DECISION_CYCLES, Config, TcrModel  # noqa: E402
 
 # cycles from a position's select registers to the derotator input
 SELECT_TO_K1 = 5
 # derotator input to the buffer outputs, and to the block phase
 K1_TO_WRITE = 2
 K1_TO_BLOCK = 3
-# the loop filter registers F at the end of K4
-K1_TO_FREQUENCY = 4
 # first cycle with a position at the derotator: its selects and the initial
 # frequency word must have reached the phase nco after the reset
 FIRST_CYCLE = 8
 # a reset in mid-traffic, long enough for the synchronized reset of the core
 RESET_CYCLES = 3
+
+RESET_STATUS = {"st_state": ACQUISITION, "st_offgrid": 0, "st_ongrid": 0, "st_freq": 0, "st_phase": 0}
 
 FIELDS = (
     "cycle rst_n sel_pos sel_skip lane_pos lane_skip lane_on_i lane_on_q frm_strobe out_q bist_hold "
@@ -162,18 +152,28 @@ class Scenario:
         self.config_changes[cycle] = values
 
 
+def bist_intervals(hold):
+    """(first, last) cycle of every run of BIST in a per-cycle list."""
+    intervals = []
+    start = None
+    for cycle, value in enumerate(list(hold) + [0]):
+        if value and start is None:
+            start = cycle
+        elif not value and start is not None:
+            intervals.append((start, cycle - 1))
+            start = None
+    return intervals
+
+
 def run_model(scenario):
     """Run the model's carrier loop on the scenario and return the vector lines."""
-    model = TcrModel(scenario.config, lanes=scenario.lanes, config_changes=tuple(scenario.config_changes.items()))
     cycles = scenario.cycles
-
-    # configuration inputs as the unit sees them
-    config_at = []
-    config = scenario.config
-    for cycle in range(cycles):
-        if cycle in scenario.config_changes:
-            config = replace(config, **scenario.config_changes[cycle]).clamped()
-        config_at.append(config)
+    model = TcrModel(
+        scenario.config,
+        lanes=scenario.lanes,
+        config_changes=tuple(scenario.config_changes.items()),
+        bist=bist_intervals(scenario.bist_hold),
+    )
 
     # FRM_DELAY is read in t + 1 and FRM_OFFSET in t + 2
     delay_input = [0] * cycles
@@ -187,147 +187,91 @@ def run_model(scenario):
         delay_input[cycle] = delay
         offset_input[cycle] = offset
 
+    # the status after each cycle is what the unit shows in the next one
     chips = []
-    lines_in = []
+    configs = []
     status = []
-    blocks_seen = 0
-    block_events = {}
-    frequency_events = {0: 0, 1: model.frequency}
-    seg_events = {}
-    accepted = set()
-    waiting = []
-    next_index = 0
-
     for cycle in range(cycles):
-        hold = scenario.bist_hold[cycle]
-        if hold:
-            # BIST returns the carrier to acquisition and drops a pending strobe
-            model.state = ACQUISITION
-            model.counter_running = False
-            model.block_counts = False
-            model.current_segment = None
-            for record in model.pending_strobes:
-                record.outcome = "cancelled"
-            model.pending_strobes.clear()
-            model.strobe_busy_until = -1
+        if cycle in scenario.strobes:
+            model.strobe(cycle, scenario.strobes[cycle])
+        chips.append(model.carrier_step(scenario.entering[cycle]))
+        configs.append(model.config)
+        status.append(model.status())
 
-        strobe = int(cycle in scenario.strobes)
-        if strobe and not hold:
-            record = model.strobe(cycle, scenario.strobes[cycle])
-            if record.outcome != "ignored":
-                accepted.add(cycle + 1)
-
-        # the model's own cycle, carrier part only
-        was_acquisition = model.state == ACQUISITION
-        config = model._config_at(cycle)
-        if cycle in scenario.config_changes and was_acquisition:
-            frequency_events[cycle + 1] = model.frequency
-        for record in model.pending_strobes:
-            if record.cycle + STROBE_CONFIG_CYCLES == cycle:
-                record.period = config.pl_len + config.pl_interval
-        placed = []
-        for lane, (marked, value_i, value_q) in enumerate(scenario.entering[cycle]):
-            next_index += marked
-            placed.append(
-                Position(
-                    index=next_index, lane=lane, nco_cycle=cycle - NCO_TO_K1, lag=0, skip=marked, first=False,
-                    sample_position=0, entry_on=0, mu_on=0, entry_mid=0, mu_mid=0, on_i=value_i, on_q=value_q,
-                )
-            )
-            next_index += 1
-        model.placed[cycle - NCO_TO_K1] = placed
-        model._carrier(cycle)
-        chips.append(placed)
-        model.cycle = cycle + 1
-        if any(s.outcome == "pending" and s.decision_cycle <= cycle for s in model.strobes):
-            waiting.append(cycle)
-
-        # events that the unit shows later
-        while blocks_seen < len(model.blocks):
-            block = model.blocks[blocks_seen]
-            block_events[block.cycle + K1_TO_BLOCK] = block
-            frequency_events[block.cycle + K1_TO_FREQUENCY] = block.frequency
-            blocks_seen += 1
+    seen = {record.seen_cycle for record in model.strobes if record.accepted}
+    blocks = {block.cycle + K1_TO_BLOCK: block for block in model.blocks}
+    segment_starts = {}
+    for cycle, placed in enumerate(chips):
         for chip in placed:
             if chip.kind == SEGMENT and chip.segment_start:
                 segment = model.segments[chip.segment]
-                seg_events[cycle + K1_TO_WRITE] = (segment.length, segment.pilot_len, segment.interval)
-        status.append((model.state, model.st_offgrid, model.st_ongrid))
+                segment_starts[cycle + K1_TO_WRITE] = (segment.length, segment.pilot_len, segment.interval)
 
-        lines_in.append(
-            dict(
-                cycle=cycle,
-                rst_n=1,
-                sel_pos=0,
-                sel_skip=0,
-                lane_pos=sum(1 << chip.lane for chip in placed),
-                lane_skip=sum(1 << chip.lane for chip in placed if chip.skip),
-                lane_on_i=sum(wrap(chip.on_i, 16) << (16 * chip.lane) for chip in placed),
-                lane_on_q=sum(wrap(chip.on_q, 16) << (16 * chip.lane) for chip in placed),
-                frm_strobe=strobe,
-                out_q=scenario.out_q[cycle],
-                bist_hold=hold,
-                cl_kp=config_at[cycle].cl_kp,
-                cl_ki=config_at[cycle].cl_ki,
-                cl_f_init=wrap(config_at[cycle].cl_f_init, 24),
-                pl_len=config_at[cycle].pl_len,
-                pl_interval=config_at[cycle].pl_interval,
-                pl_seq=config_at[cycle].pl_seq,
-                frm_delay=delay_input[cycle],
-                frm_offset=offset_input[cycle],
-                cfg_applied=int(cycle in scenario.config_changes or cycle == 0),
-            )
+    lines = []
+    held_segment = (0, 0, 0)
+    held_first = 0
+    for cycle in range(cycles):
+        config = configs[cycle]
+        ahead = chips[cycle + SELECT_TO_K1] if cycle + SELECT_TO_K1 < cycles else []
+        entering = chips[cycle]
+        line = dict(
+            cycle=cycle,
+            rst_n=1,
+            sel_pos=lane_bits(ahead),
+            sel_skip=lane_bits(ahead, lambda chip: chip.skip),
+            lane_pos=lane_bits(entering),
+            lane_skip=lane_bits(entering, lambda chip: chip.skip),
+            lane_on_i=lane_values(entering, "on_i"),
+            lane_on_q=lane_values(entering, "on_q"),
+            frm_strobe=int(cycle in scenario.strobes),
+            out_q=scenario.out_q[cycle],
+            bist_hold=scenario.bist_hold[cycle],
+            cl_kp=config.cl_kp,
+            cl_ki=config.cl_ki,
+            cl_f_init=wrap(config.cl_f_init, 24),
+            pl_len=config.pl_len,
+            pl_interval=config.pl_interval,
+            pl_seq=config.pl_seq,
+            frm_delay=delay_input[cycle],
+            frm_offset=offset_input[cycle],
+            cfg_applied=int(cycle in scenario.config_changes or cycle == 0),
         )
 
-    # a strobe that waits for a chip after t + 20 is queued by the model, but
-    # the unit takes no new strobe while it waits
-    for cycle in scenario.strobes:
-        if cycle in waiting:
-            raise ValueError(f"strobe in cycle {cycle} meets a decision that waits for a chip")
-
-    # selects run five cycles ahead of the derotator
-    for cycle in range(cycles):
-        ahead = cycle + SELECT_TO_K1
-        lines_in[cycle]["sel_pos"] = lines_in[ahead]["lane_pos"] if ahead < cycles else 0
-        lines_in[cycle]["sel_skip"] = lines_in[ahead]["lane_skip"] if ahead < cycles else 0
-
-    # outputs, cycle by cycle
-    lines = []
-    held_seg = (0, 0, 0)
-    held_phase = 0
-    held_first = 0
-    frequency = 0
-    for cycle in range(cycles):
-        expected = dict(lines_in[cycle])
         written = chips[cycle - K1_TO_WRITE] if cycle >= K1_TO_WRITE else []
-        expected["wr_pos"] = sum(1 << chip.lane for chip in written)
-        expected["wr_skip"] = sum(1 << chip.lane for chip in written if chip.skip)
-        expected["wr_pass"] = sum(1 << chip.lane for chip in written if chip.kind != SEGMENT)
-        expected["wr_seg_start"] = sum(1 << chip.lane for chip in written if chip.kind == SEGMENT and chip.segment_start)
-        expected["wr_i"] = sum(wrap(chip.z_i, 16) << (16 * chip.lane) for chip in written)
-        expected["wr_q"] = sum(wrap(chip.z_q, 16) << (16 * chip.lane) for chip in written)
-        expected["wr_n"] = written[0].index & 0xFFFF if written else 0
-        if cycle in seg_events:
-            held_seg = seg_events[cycle]
-        expected["seg_len"], expected["seg_lp"], expected["seg_n"] = held_seg
-        block = block_events.get(cycle)
+        line["wr_pos"] = lane_bits(written)
+        line["wr_skip"] = lane_bits(written, lambda chip: chip.skip)
+        line["wr_pass"] = lane_bits(written, lambda chip: chip.kind != SEGMENT)
+        line["wr_seg_start"] = lane_bits(written, lambda chip: chip.kind == SEGMENT and chip.segment_start)
+        line["wr_i"] = lane_values(written, "z_i")
+        line["wr_q"] = lane_values(written, "z_q")
+        line["wr_n"] = written[0].index & 0xFFFF if written else 0
+        held_segment = segment_starts.get(cycle, held_segment)
+        line["seg_len"], line["seg_lp"], line["seg_n"] = held_segment
+        block = blocks.get(cycle)
         if block is not None:
-            held_phase = wrap(block.phase, 16)
             held_first = int(block.first)
-        expected["blk_valid"] = int(block is not None)
-        expected["blk_first"] = held_first
-        expected["blk_phase"] = held_phase
-        expected["frm_seen"] = int(cycle in accepted)
-        if cycle in frequency_events:
-            frequency = frequency_events[cycle]
-        expected["st_freq"] = wrap(frequency, 24)
-        expected["st_phase"] = held_phase
-        state, offgrid, ongrid = status[cycle - 1] if cycle >= 1 else (ACQUISITION, 0, 0)
-        expected["st_state"] = state
-        expected["st_offgrid"] = offgrid
-        expected["st_ongrid"] = ongrid
-        lines.append(expected)
-    return lines, model, next_index
+        line["blk_valid"] = int(block is not None)
+        line["blk_first"] = held_first
+        line["frm_seen"] = int(cycle in seen)
+
+        # the unit loads the initial word with the first cfg_applied, so it shows zero in cycle 0
+        shown = status[cycle - 1] if cycle >= 1 else RESET_STATUS
+        line["st_state"] = shown["st_state"]
+        line["st_offgrid"] = shown["st_offgrid"]
+        line["st_ongrid"] = shown["st_ongrid"]
+        line["st_freq"] = wrap(shown["st_freq"], 24)
+        line["st_phase"] = wrap(shown["st_phase"], 16)
+        line["blk_phase"] = line["st_phase"]
+        lines.append(line)
+    return lines, model
+
+
+def lane_bits(chips, test=lambda chip: True):
+    return sum(1 << chip.lane for chip in chips if test(chip))
+
+
+def lane_values(chips, name):
+    return sum(wrap(getattr(chip, name), 16) << (16 * chip.lane) for chip in chips)
 
 
 def reset_lines(count, generator):
@@ -541,6 +485,70 @@ def test_skip(lanes, seed):
     return scenario
 
 
+def blocks_of(scenario):
+    """K1 cycles of the blocks' last positions, from a model run of the scenario as it stands."""
+    return [block.cycle for block in run_model(scenario)[1].blocks]
+
+
+def first_block_after(scenario, cycle):
+    return next(block for block in blocks_of(scenario) if block > cycle)
+
+
+def test_rules(lanes, seed):
+    config = Config(cl_kp=9, cl_ki=11, pl_len=16, pl_interval=200, pl_seq=random.Random(seed).getrandbits(128),
+                    cl_f_init=3000)
+    scenario = Scenario(7000, lanes, config, seed)
+    scenario.frequency = 1e-4
+    scenario.phase = 1.0
+    scenario.noise = 200.0
+    scenario.grid_start = 20
+    waiting = 1500
+    scenario.traffic(FIRST_CYCLE, 400)
+    scenario.traffic(400, waiting + 12, gap=0.03, single=0.03, skip=0.002)
+    scenario.traffic(waiting + 41, 7000, gap=0.03, single=0.03, skip=0.002)
+    scenario.walk_out_q()
+
+    # initial words applied in acquisition while chips enter, three cycles apart
+    scenario.change(100, cl_f_init=2000000)
+    scenario.change(103, cl_f_init=-3000000)
+    scenario.change(150, cl_f_init=400)
+    strobe_on_grid(scenario, 300)
+
+    # gains applied in a block's K4 take part in its update, one cycle later they do not
+    blocks = blocks_of(scenario)
+    scenario.change(blocks[2] + 3, cl_kp=7, cl_ki=8)
+    scenario.change(blocks[3] + 4, cl_kp=12, cl_ki=14)
+    scenario.change(blocks[4] + 1, cl_kp=8, cl_ki=10, cl_f_init=-5)
+    scenario.change(blocks[5] + 2, cl_kp=9, cl_ki=11)
+    scenario.changed_blocks = (2, 4, 5)
+
+    # a decision that waits for a chip ignores the strobes meanwhile and
+    # takes one in its own cycle
+    strobe_on_grid(scenario, waiting)
+    scenario.strobe(waiting + 25, scenario.first_after(waiting + 45))
+    strobe_on_grid(scenario, waiting + 41)
+    scenario.strobe(waiting + 44, scenario.first_after(waiting + 64))
+
+    # BIST just after a block: its update still runs, and a set applied in
+    # the same cycle as that update wins over it
+    block = first_block_after(scenario, 2500)
+    scenario.bist_hold[block + 1:block + 61] = [1] * 60
+    scenario.change(block + 3, cl_f_init=123456)
+    scenario.strobe(block + 10, scenario.first_after(block + 30))
+    scenario.change(block + 30, cl_f_init=-77777)
+    strobe_on_grid(scenario, block + 61)
+
+    # a set applied as BIST starts finds the registered state still tracking
+    block = first_block_after(scenario, 4500)
+    start = block + 50
+    scenario.bist_hold[start:start + 20] = [1] * 20
+    scenario.change(start, cl_f_init=-400000)
+    scenario.change(start + 1, cl_f_init=-600)
+    strobe_on_grid(scenario, start + 100)
+    scenario.outcomes = "start ongrid ignored ongrid ignored ignored start start".split()
+    return scenario
+
+
 TESTS = {
     "skip": test_skip,
     "track": test_track,
@@ -549,6 +557,7 @@ TESTS = {
     "long": test_long,
     "bist": test_bist,
     "reset": test_reset,
+    "rules": test_rules,
 }
 
 
@@ -568,12 +577,18 @@ def main():
     for number, (scenario, stop) in enumerate(runs):
         if number > 0:
             lines += reset_lines(RESET_CYCLES, generator)
-        run_lines, model, positions = run_model(scenario)
+        run_lines, model = run_model(scenario)
         lines += run_lines[:stop]
         outcomes = [record.outcome for record in model.strobes]
+        planned = getattr(scenario, "outcomes", None)
+        if planned is not None and outcomes != planned:
+            sys.exit(f"{options.test}: strobe outcomes {outcomes}, planned {planned}")
+        for number in getattr(scenario, "changed_blocks", ()):
+            if model.blocks[number].phase == 0:
+                sys.exit(f"{options.test}: block {number} measures no phase, so its gains are not seen")
         print(
-            f"{options.test}: {len(run_lines[:stop])} cycles, {positions} positions, {len(model.blocks)} blocks, "
-            f"strobes {' '.join(outcomes)}, final state {model.state}, word {model.word}"
+            f"{options.test}: {len(run_lines[:stop])} cycles, {model.next_index} positions, "
+            f"{len(model.blocks)} blocks, strobes {' '.join(outcomes)}, final state {model.state}, word {model.word}"
         )
     text = [f"{len(lines):x}"]
     for cycle, line in enumerate(lines):

@@ -16,7 +16,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
-from model import stimulus, tcr_model  # noqa: E402
+from model import stimulus  # noqa: E402
 from model.tcr_model import T_MAX, T_MIN, Config, TcrModel  # noqa: E402
 
 SELECT_CYCLES = 2
@@ -144,17 +144,13 @@ class Recorder:
         total = len(port) if cycles is None else cycles
         status = []
         configs = []
-        interpolator = tcr_model.farrow
         if lanes is not None:
             lanes.model = model
-            tcr_model.farrow = lanes
-        try:
-            for cycle in range(total):
-                status.append((model.st_slips, model.st_overruns))
-                model.step(*port[cycle])
-                configs.append(model.config)
-        finally:
-            tcr_model.farrow = interpolator
+            model.interpolator = lanes
+        for cycle in range(total):
+            status.append((model.st_slips, model.st_overruns))
+            model.step(*port[cycle])
+            configs.append(model.config)
 
         by_cycle = {}
         for position in model.positions:
@@ -184,6 +180,7 @@ class Recorder:
                 }
             )
             self.tally(record, selected)
+        self.count("skips that take no index", sum(1 for skip in model.skipped if skip.index is None))
 
     def tally(self, record, selected):
         self.count("cycles")
