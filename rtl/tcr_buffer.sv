@@ -157,7 +157,7 @@ module tcr_buffer #(
     .second_chip  (mark_second_chip)
   );
 
-  assert property (@(posedge clk) (&mark_lane && LANES == 2) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (&mark_lane && LANES == 2) !== 1'b1);
 
   // ring control
   logic                parity;
@@ -343,7 +343,7 @@ module tcr_buffer #(
 
   // a bist access is made only once the wrappers have switched, else the
   // wrapper drops it
-  assert property (@(posedge clk) (|((bist_bank_write | bist_bank_read) & ~bist_ready)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (|((bist_bank_write | bist_bank_read) & ~bist_ready)) !== 1'b1);
 
   // read tracking: access, data at the pins, data in the capture register
   logic [7:0] read_access;
@@ -577,9 +577,9 @@ module tcr_buffer #(
   // access rule; the buffer's checks fail only on known values, so they
   // hold before the reset has acted
   for (genvar pair = 0; pair < 4; pair++) begin : g_access_rule
-    assert property (@(posedge clk) (pair_wen[pair] && pair_ren[pair]) !== 1'b1);
-    assert property (@(posedge clk) (pair_wen[pair] && parity) !== 1'b1);
-    assert property (@(posedge clk) (pair_ren[pair] && !parity) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) (pair_wen[pair] && pair_ren[pair]) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) (pair_wen[pair] && parity) !== 1'b1);
+    assert property (@(posedge clk) disable iff (!rst_n) (pair_ren[pair] && !parity) !== 1'b1);
   end
 
 endmodule

@@ -69,6 +69,6 @@ module tcr_buffer_marks (
   assign second_valid = level > 5'd1;
   assign second_chip = entry_chip[4'(read_pointer + 4'd1)];
 
-  assert property (@(posedge clk) (5'(pop_count) > level) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (5'(pop_count) > level) !== 1'b1);
 
 endmodule

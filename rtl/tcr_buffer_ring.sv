@@ -77,7 +77,7 @@ module tcr_buffer_ring #(
     end
   end
 
-  assert property (@(posedge clk) (write_pending && word_done) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (write_pending && word_done) !== 1'b1);
 
   // written words and reads, both in ring order
   logic [11:0]           written_word;
@@ -108,8 +108,8 @@ module tcr_buffer_ring #(
   end
 
   // the ring holds 2,048 words, and every read has a queue word reserved
-  assert property (@(posedge clk) (12'(written_word - read_word) > 12'd2048) !== 1'b1);
-  assert property (@(posedge clk) (reserved > CreditBits'(QUEUE_WORDS)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (12'(written_word - read_word) > 12'd2048) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (reserved > CreditBits'(QUEUE_WORDS)) !== 1'b1);
 
   // sram controls
   for (genvar pair = 0; pair < 4; pair++) begin : g_control

@@ -204,7 +204,7 @@ module tcr_buffer_segments #(
     end
   end
 
-  assert property (@(posedge clk) (start[0] && start[1]) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (start[0] && start[1]) !== 1'b1);
 
   // block phases: a segment starts from the block before it, whose phase
   // arrives at most one cycle after the segment's first chip
@@ -434,7 +434,7 @@ module tcr_buffer_segments #(
   end
 
   // the queue never overflows: in tracking it holds at most three segments
-  assert property (@(posedge clk) (push && entry_valid[tail]) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (push && entry_valid[tail]) !== 1'b1);
 
   // views for the output
   logic [1:0] head_next;

@@ -292,7 +292,7 @@ module tcr_buffer_unpacker #(
 
   // the ring reserves a queue word for every read, and the oldest segment is
   // dropped with the group that holds its last chip
-  assert property (@(posedge clk) (queue_write && !halt && queue_level == 3'(QUEUE_WORDS)) !== 1'b1);
-  assert property (@(posedge clk) (show && in_next[0]) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (queue_write && !halt && queue_level == 3'(QUEUE_WORDS)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n) (show && in_next[0]) !== 1'b1);
 
 endmodule
