@@ -25,9 +25,9 @@ First review
      - high
      - Pairs of SRAMs hold 4-position words, writes only in even cycles and
        reads only in odd cycles, one ring of 8,192 positions without halves.
-     - bench run ``intervals`` (shortest and longest interval) with the
-       buffer's assertion that no macro reads and writes in one cycle; not
-       yet covered
+     - bench run ``intervals`` (N = 64 with Lp = 8, N = 3,000 with Lp = 64)
+       and the buffer unit cases ``shortest`` and ``longest``, with the
+       buffer's assertions that no SRAM pair reads and writes in one cycle
    * - R2
      - No chip leaves before the first frame strobe, but the strobe needs
        chips: a start-up deadlock. A strobe in mid-interval made an interval
@@ -35,7 +35,8 @@ First review
      - high
      - Acquisition pass-through, strobe processing with start, confirm and
        close, the strobe's time base in output positions.
-     - bench run ``strobes``; not yet covered
+     - bench run ``strobes`` (chips before any strobe, first strobe, on-grid
+       and off-grid strobes)
    * - R3
      - BIST switched A_BIST_EN in the cycle of a functional access, BIST data
        could reach the chip port, and SRAM enables were random in reset and
@@ -43,8 +44,8 @@ First review
      - high
      - Sequencer in each ``tcr_sram``, buffer halted and valids low in BIST,
        enables held low in reset and in scan mode.
-     - SRAM unit bench with the access-rule assertion, bench run ``bist``,
-       four-state reset simulation; not yet covered
+     - SRAM unit bench with the access-rule assertion on the macro pins, and
+       bench run ``bist``; the four-state reset simulation is not yet written
    * - R4
      - Crossings lost or repeated a transfer when one domain alone was reset,
        ``cfg_ack`` could hang, a write during a copy could tear the set.
@@ -52,21 +53,23 @@ First review
      - Four-phase handshakes resetting to idle, resets synchronized into the
        other domain, defined answers while the core is in reset, reload of the
        committed set.
-     - register unit bench and bench run ``resets``; not yet covered
+     - register unit bench (resets swept across a transfer) and bench run
+       ``resets``
    * - R5
      - Multi-register changes took effect one register at a time, and an
        out-of-range interval was accepted.
      - medium
      - Shadow set with commit, at once or at the strobe; clamping with a flag.
-     - bench run ``config``; not yet covered
+     - bench run ``config`` (four-field commit in mid-interval, clamped
+       ``PL_LEN``)
    * - R6
      - At exactly 2.0 samples per chip the window never drains a lag gained
        in settling, and a small adverse rate overruns it.
      - high
      - Input of at least 2.0 samples per chip, NCO at the low end of the lag
        band, holes (slips) at its top, counted.
-     - bench runs ``workload`` (no hole, 1.999 chips per cycle or more) and
-       ``slip``; not yet covered
+     - bench runs ``workload`` (no slip, 2.0000 chips per cycle) and ``slip``
+       (slips counted, no overrun)
    * - R7
      - A loop update in every cycle bends the phase across a pilot block and
        biases its estimate.
@@ -74,7 +77,7 @@ First review
      - One update per block, after its last pilot chip, in force from a fixed
        cycle.
      - bench run ``workload`` with a frequency offset, bit-exact against the
-       model; not yet covered
+       model
    * - R8
      - The outline arithmetic gave 57% utilization for a 62% target.
      - low
@@ -105,8 +108,8 @@ First review
      - medium
      - The reserve cycle is spent: products, error sum and loop filter have a
        cycle each, and the loop is 10 cycles.
-     - latency bench ``timing_loop_cycles`` and the placed slack of those
-       stages; not yet covered
+     - latency bench (``timing_loop_cycles`` 10); the placed slack of those
+       stages is not yet met
 
 Second review
 -------------
@@ -128,34 +131,35 @@ Second review
      - The strobe is referred to the output: it marks the position shown in
        slot 0 a configured number of cycles earlier, and the counter is
        checked against that position's distance to the derotator input.
-     - bench run ``strobes`` (a correct strobe in tracking is on the grid);
-       not yet covered
+     - bench run ``strobes`` (a correct strobe in tracking is on the grid)
    * - S2
      - A slip shifts the pilot counter by one chip until the next strobe, so
        every later block correlates one chip out of step.
      - high
      - A slip places a hole: a position without a chip that the pilot
        counter, the phase NCO and the buffer count like a chip.
-     - bench run ``slip`` (pilot flags on the right chips after a hole); not
-       yet covered
+     - bench run ``slip`` (pilot flags on the transmitted pilots after each
+       slip)
    * - S3
      - If the carrier update steps the phase, interpolating between block
        phases over-rotates the chips after the step.
      - medium
      - The update changes only the frequency word; the applied phase is
        continuous and linear in each interval.
-     - bench run ``workload`` with a frequency offset; not yet covered
+     - bench run ``workload`` with a frequency offset, bit-exact against the
+       model
    * - S4
      - A core reset, or a commit held during one, reloads shadow writes that
        were never committed.
      - high
      - A committed copy in the cfg_clk domain, loaded only by a commit, is the
        only source of transfers and reloads.
-     - register unit bench and bench run ``config``; not yet covered
+     - register unit case ``uncommitted`` and bench run ``config``
    * - S5
      - A configuration reset during a commit leaves a mixed or metastable
        active set in the running core.
      - high
      - The core captures into a staging set and makes it active only after
        the reset synchronizer's delay with no configuration reset seen.
-     - register unit bench and bench run ``resets``; not yet covered
+     - register unit sweeps of a configuration reset across a commit, and
+       bench run ``resets``
