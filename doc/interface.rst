@@ -1,6 +1,165 @@
 Interface reference
 ===================
 
+The block has one core clock, ``clk`` at 127.5 MHz, which times every port but
+the register port, and the register port's own ``cfg_clk`` at 50 MHz. Port
+budgets are given at the block's pins and count from the mean arrival of the
+clock at the port registers. Every input has a register right behind its pin
+and every output comes straight from a register.
+
+Samples
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``smp_valid``
+     - in
+     - 1
+     - the four samples of this cycle are valid
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 48 each
+     - sample k (k = 0 earliest) in bits [12k+11:12k], 12-bit signed
+
+The samples are on ``clk`` with an input budget of 3.1 ns (they arrive at most
+3.1 ns after the clock edge, and hold to the next edge). There is no ready:
+``smp_valid`` may be high in any cycle, and the input must carry at least 2.0
+samples per chip on average. While ``rst_n`` is low, and until its
+synchronized release, no sample is accepted. The first sample accepted after a
+core reset is the one of the first cycle whose ``smp_valid`` the input register
+captures after the release.
+
+Chips
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``chp_valid``
+     - out
+     - 2
+     - slot s holds a chip
+   * - ``chp_pilot``
+     - out
+     - 2
+     - the chip of slot s is a pilot chip
+   * - ``chp_i``, ``chp_q``
+     - out
+     - 32 each
+     - slot s in bits [16s+15:16s], 16-bit signed, in units of 1/8 of an
+       input LSB
+
+The chips are on ``clk`` with an output budget of 3.5 ns. Slot 0 carries the
+earlier chip. ``chp_valid`` is 11 while a pair is shown and 00 otherwise; the
+despreader takes every pair that is shown, since there is no ready. Both
+valids are low while ``rst_n`` is low and while BIST runs.
+
+Frame strobe
+------------
+
+``frm_strobe`` is on ``clk`` with an input budget of 3.1 ns. A strobe is one
+cycle high and refers to the chip shown in slot 0 ``FRM_DELAY`` cycles earlier
+(specification, Frame strobe). Strobes during the core reset, while BIST runs,
+and while an earlier strobe is being decided are ignored.
+
+SRAM BIST port
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``bist_en``
+     - in
+     - 1
+     - BIST mode, a level
+   * - ``bist_bank``
+     - in
+     - 3
+     - SRAM k of the access (pair k >> 1, half k & 1)
+   * - ``bist_addr``
+     - in
+     - 9
+     - row of the access
+   * - ``bist_wen``, ``bist_ren``
+     - in
+     - 1 each
+     - one-cycle write or read strobe
+   * - ``bist_wdata``
+     - in
+     - 64
+     - write data
+   * - ``bist_rdata``
+     - out
+     - 64
+     - read data
+
+The BIST port is on ``clk``, with an input and output budget of 3.9 ns. When
+``bist_en`` rises, everything in the buffer that has not been shown is
+discarded, the chip valids are low from the second cycle with ``bist_en``
+high, and the carrier returns to acquisition. Each SRAM wrapper then keeps the
+macro's access rule (no access in the cycle before and after A_BIST_EN
+changes), so the first access may be made in the fourth cycle with ``bist_en``
+high, not earlier; an earlier access is dropped. A read strobe in cycle c gives
+its data on ``bist_rdata`` from cycle c + 4, held until the next read. The
+read comes back through the functional bank multiplexer. When ``bist_en``
+falls, the wrappers switch back in the same way and the buffer restarts with
+an empty ring three cycles later; chips that reach it during BIST are dropped,
+and the position index keeps counting them.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``scan_mode``
+     - in
+     - 1
+     - static test mode: opens every clock gate through its test pin and
+       replaces each synchronized reset by its pin
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - chain inputs and outputs; chain 7 holds the ``cfg_clk`` flops, chains
+       0 to 6 the ``clk`` flops
+
+``scan_mode`` is low in application. In scan shift both clocks run at 25 MHz
+and the scan ports have budgets of half that period. In application
+``scan_en`` has a budget of 3.9 ns on ``clk``. ``scan_mode`` may change only
+while both resets are asserted. ``scan_out`` is driven low in the RTL and by
+the chains once they are stitched in the layout.
+
+Clocks and resets
+-----------------
+
+``clk``, ``cfg_clk``, ``rst_n`` and ``cfg_rst_n`` are specified in the
+clocking reference.
+
 Register port
 -------------
 
