@@ -1,0 +1,54 @@
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+THREADS ?= 8
+
+BUILD := build/flow
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/tcr.v
+RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/tcr/base
+LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/tcr/base
+RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+# synthesis at the slow corner
+$(NETLIST): tools/synth.tcl constraints/tcr_func.sdc $(wildcard design.json) $(RTL_FILES)
+	mkdir -p $(SYNTH_DIR)
+	THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl tcr $@.tmp constraints/tcr_func.sdc $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	mv $@.tmp $@
+
+# the layout flow, one rule per stage so that a change restarts only the stages after it
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+  CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE) \
+  -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+FLOOR_SCRIPTS := flow/config.mk flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/south_pins.txt \
+  flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
+
+$(RESULTS)/1_synth.odb: $(NETLIST) constraints/tcr_func.sdc
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/tcr_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR_SCRIPTS)
+	$(ORFS) do-2_1_floorplan
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/regions.tcl
+	$(ORFS) do-2_2_floorplan_macro
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb flow/rows.tcl flow/capture_registers.tcl
+	$(ORFS) do-2_3_floorplan_tapcell
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_check.tcl
+	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/region_members.tcl flow/place_report.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# placed layout as DEF, which the sign-off command reads
+$(BUILD)/tcr_placed.def: $(RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init flow/def.tcl > $(BUILD)/def.log 2>&1
+
+# cell count and area of the synthesized netlist, the srams apart
+synth-report: $(NETLIST)
+	@awk '/ cells$$/ {cells = $$1; area = $$2} /RM_IHPSG13_/ {srams = $$1; sram_area = $$2} \
+	  / sg13g2_s?df/ {flops += $$1} / sg13g2_slgcp/ {gates += $$1} \
+	  END {printf "cells %d: %d standard cells of %.4f mm2 (%d flops, %d clock gates) and %d SRAMs of %.4f mm2\n", \
+	    cells, cells - srams, (area - sram_area) / 1e6, flops, gates, srams, sram_area / 1e6}' $(SYNTH_DIR)/synth.log
