@@ -1,0 +1,69 @@
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(flow_dir)/..)
+
+export DESIGN_NAME = tcr
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 8
+export CELL_AREA_ESTIMATE ?=
+
+# design inputs
+export SDC_FILE = $(project_dir)/constraints/tcr_func.sdc
+export SHIFT_SDC_FILE = $(project_dir)/constraints/tcr_shift.sdc
+export SRAM_MASTER = RM_IHPSG13_1P_512x64_c2_bm_bist
+sram_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(sram_dir)/lef/$(SRAM_MASTER).lef
+export ADDITIONAL_GDS = $(sram_dir)/gds/$(SRAM_MASTER).gds
+export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(SRAM_MASTER)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(SRAM_MASTER)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(sram_dir)/lib/$(SRAM_MASTER)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
+export TARGET_UTILIZATION = 0.62
+export ASPECT_RATIO = 1.4
+# the sram stacks stand at the east and west edges, which carry no pins, so the side margins are two sites wide
+# and leave no detour for routes around the stacks
+export CORE_MARGIN_X = 0.96
+export CORE_MARGIN_Y = 11.34
+export MAKE_TRACKS = $(flow_dir)/tracks.tcl
+export FASTROUTE_TCL = $(flow_dir)/fastroute.tcl
+export FOOTPRINT_TCL = $(flow_dir)/pins.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export SOUTH_PIN_ORDER = $(flow_dir)/south_pins.txt
+export PIN_LAYER = Metal2
+export SOUTH_PIN_PITCH = 2.4
+export REGION_DENSITY = 0.5
+export WINDOW_DENSITY = 0.5
+export NORTH_PIN_KEEP_OUT = 9.6
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
+
+# macros and unit regions
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export SRAM_CHANNEL = 71.82
+export MACRO_PLACE_HALO = 4.8 3.78
+export POST_MACRO_PLACE_TCL = $(flow_dir)/regions.tcl
+export PLACE_REGIONS = u_window u_lane0 u_lane1 u_timing u_carrier
+export TAPCELL_TCL = $(flow_dir)/rows.tcl
+export POST_TAPCELL_TCL = $(flow_dir)/capture_registers.tcl
+
+# power grid
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/pdn_check.tcl
+
+# placement
+# the cells fill half the free area, so they are spread evenly rather than packed beside empty rows
+export PLACE_DENSITY = 0.5
+export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/global_place.tcl
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk cfg_clk
+export SCAN_BAND = 30.24
+export SYNC_FIRST_STAGE = *.sync_meta* *.release_meta*
+export PRE_DETAIL_PLACE_TCL = $(flow_dir)/region_members.tcl
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_report.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,2 @@
+# synthesis buffers were chosen before the cells had places, so they go and repair builds them anew
+remove_buffers
