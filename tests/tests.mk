@@ -1,0 +1,52 @@
+include tools/sim.mk
+
+PYTHON ?= python3
+TEST_JOBS ?= 4
+TEST_OUT := build/test
+TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-check-floorplan
+
+.PHONY: test $(TEST_PARTS)
+
+# every part runs, even after one has failed
+test:
+	@passed=0; failed=0; \
+	for part in $(TEST_PARTS); do \
+	  echo "== $$part"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$part; then \
+	    passed=$$((passed + 1)); echo "pass  $$part  $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$part  $$(( $$(date +%s) - start )) s"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-model:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
+
+test-tables:
+	$(PYTHON) scripts/gen_tables.py --check
+
+test-units:
+	$(PYTHON) tests/run_units.py --jobs $(TEST_JOBS) --out $(TEST_OUT)
+
+test-bench:
+	tests/run_bench.sh
+
+test-latency:
+	tests/run_latency.sh
+
+# the unit runner must fail on a simulator that never passes, without SIM, and when nothing runs
+test-runner:
+	mkdir -p $(TEST_OUT)/runner
+	! SIM=true $(PYTHON) tests/run_units.py --only four-state --out $(TEST_OUT)/runner window \
+	  > $(TEST_OUT)/runner/no_pass.log 2>&1
+	grep -q "^0 passed, 2 failed$$" $(TEST_OUT)/runner/no_pass.log
+	! SIM= $(PYTHON) tests/run_units.py --only four-state --out $(TEST_OUT)/runner farrow \
+	  > $(TEST_OUT)/runner/no_simulator.log 2>&1
+	grep -q "SIM is not set" $(TEST_OUT)/runner/no_simulator.log
+	! $(PYTHON) tests/run_units.py --only four-state --case none --out $(TEST_OUT)/runner farrow \
+	  > $(TEST_OUT)/runner/no_run.log 2>&1
+	grep -q "no run was made" $(TEST_OUT)/runner/no_run.log
+	@echo "run_units.py fails on a simulator without BENCH PASS, without SIM and with no run, as it should"
