@@ -2,6 +2,7 @@
 import argparse
 import copy
 import sys
+from collections import Counter
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -743,6 +744,16 @@ def case_intervals(registers, resets):
     short = tcr_model.Config(pl_seq=stim.pl_seq, pl_len=short_len, pl_interval=short_interval,
                              frm_delay=frm_delay, frm_offset=grid - plan.chip)
     model, records, _ = plan_strobes(short, port, [plan], "intervals")
+
+    # a faded pilot block, whose correlation needs a normalization shift of 16 or more
+    faded = model.blocks[3]
+    first = (model.position(faded.last_index - short_len + 1).sample_position >> tcr_model.FRACTION_BITS) - 20
+    last = (model.position(faded.last_index).sample_position >> tcr_model.FRACTION_BITS) + 20
+    port = attenuated(port, first, last, 1024)
+    model, records, _ = plan_strobes(short, port, [plan], "intervals")
+    small = [(abs(b.corr_i), abs(b.corr_q)) for b in model.blocks if abs(b.cycle - faded.cycle) < 10]
+    if len(small) != 1 or min(small[0]) == 0 or max(small[0]) >= 64:
+        raise ValueError("intervals: the faded block does not give a small correlation")
     pilot_sanity(model, stim, "intervals")
     if len(model.segments) < 8:
         raise ValueError("intervals: too few short segments")
@@ -782,7 +793,42 @@ def case_intervals(registers, resets):
     case.expect(records, model.required(len(port)))
     arm(case, start, plans[0], frm_delay)
     finish_case(case, model, start, len(port), registers)
+
+    # above 2.0 samples per chip, with the longest integral shift: cycles with
+    # a chip on lane 0 alone feed the held on-time chip to the detector
+    ratio = 2.2
+    stim = stimulus.generate(1500, samples_per_chip=ratio, frequency=1e-5, phase=0.4, esn0_db=12, seed=23)
+    port = stim.port()
+    slow = tcr_model.Config(tl_t_nom=round(ratio * 2**20), tl_ki=17)
+    model = BenchModel(slow).simulate(port)
+    singles = Counter(p.nco_cycle for p in model.positions).values()
+    if sum(1 for count in singles if count == 1) < 100:
+        raise ValueError("intervals: too few cycles place one chip")
+
+    # the long segments drain for up to the whole drain allowance
+    case.wait(case.time + 4000)
+    registers.configure(case, slow)
+    registers.commit(case, at_strobe=False)
+    resets.core(case, case.time + 20)
+    start = case.time + 60
+    case.wait(start - 20)
+    case.stream(start, port)
+    case.expect(chip_records(model.outputs), model.required(len(port)))
+    finish_case(case, model, start, len(port), registers, drain=600)
     return case
+
+
+def attenuated(port, first, last, divisor):
+    """The port with accepted samples ``first`` to ``last`` divided by ``divisor``, truncated toward zero."""
+    changed = []
+    count = 0
+    for valid, samples_i, samples_q in port:
+        if valid:
+            samples_i = tuple(int(v / divisor) if first <= count + k <= last else v for k, v in enumerate(samples_i))
+            samples_q = tuple(int(v / divisor) if first <= count + k <= last else v for k, v in enumerate(samples_q))
+            count += 4
+        changed.append((valid, samples_i, samples_q))
+    return changed
 
 
 def perturbed(port, sample, value):
