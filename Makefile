@@ -2,7 +2,7 @@ include tools/flow.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: synth synth-report floorplan place def early check-floorplan test-check-floorplan lock validate
+.PHONY: synth synth-report floorplan place def early check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
 
@@ -27,6 +27,11 @@ test-check-floorplan:
 	grep -q "FAIL  keep-outs: 1 cells inside an SRAM" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  pins: 1 ports on the east or west edge" $(BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan fails on tests/cases/floorplan_bad.def as it should"
+
+# negative placed slack must stand in signoff/pending
+check-slack: $(RESULTS)/3_place.odb
+	python3 scripts/check_slack.py --report $(BUILD)/orfs/reports/ihp-sg13g2/tcr/base/3_detailed_place.rpt \
+	  --key placed_setup_slack
 
 # sign-off: configuration, locked limits and the constraints of the placed design
 validate:

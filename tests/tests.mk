@@ -3,7 +3,7 @@ include tools/sim.mk
 PYTHON ?= python3
 TEST_JOBS ?= 4
 TEST_OUT := build/test
-TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-check-floorplan
+TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-check-floorplan test-check-slack
 
 .PHONY: test $(TEST_PARTS)
 
@@ -50,3 +50,10 @@ test-runner:
 	  > $(TEST_OUT)/runner/no_run.log 2>&1
 	grep -q "no run was made" $(TEST_OUT)/runner/no_run.log
 	@echo "run_units.py fails on a simulator without BENCH PASS, without SIM and with no run, as it should"
+
+# the slack gate must fail on negative slack that the pending list lacks, and on a report without slack
+test-check-slack:
+	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack/negative.rpt \
+	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
+	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack/empty.rpt \
+	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
