@@ -34,7 +34,9 @@ Data flow
    cfg_* <-> u_regs (cfg_clk) <-> active configuration and status (clk)
 
 The size parameter ``LANES`` is the number of chips per cycle. The build uses
-``LANES`` = 2. At ``LANES`` = 1 lane 1, its eight read ports, its derotator
+``LANES`` = 2, which synthesizes to 113,765 cells and places as 126,610
+instances (floorplan reference, Outline); ``LANES`` = 1 cannot carry the two
+chips per cycle that the workload needs. At ``LANES`` = 1 lane 1, its eight read ports, its derotator
 and its output rotator are removed.
 
 Conventions
