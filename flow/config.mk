@@ -40,10 +40,11 @@ export POST_FLOORPLAN_TCL = $(flow_dir)/scan_swap.tcl
 
 # macros and unit regions
 export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
-export SRAM_CHANNEL = 71.82
+export SRAM_CHANNEL = 98.28
 export MACRO_PLACE_HALO = 4.8 3.78
-export POST_MACRO_PLACE_TCL = $(flow_dir)/regions.tcl
-export PLACE_REGIONS = u_window u_lane0 u_lane1 u_timing u_carrier
+export POST_MACRO_PLACE_TCL = $(flow_dir)/macro_place_post.tcl
+export CHANNEL_MOUTH_DEPTH = 100.0
+export PLACE_REGIONS = u_window u_lane0 u_lane1 u_timing
 export TAPCELL_TCL = $(flow_dir)/rows.tcl
 export POST_TAPCELL_TCL = $(flow_dir)/capture_registers.tcl
 
@@ -57,13 +58,35 @@ export PLACE_DENSITY = 0.5
 export PRE_GLOBAL_PLACE_TCL = $(flow_dir)/global_place.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/global_place_post.tcl
 export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk cfg_clk
 export SCAN_BAND = 30.24
 export SYNC_FIRST_STAGE = *.sync_meta* *.release_meta*
+# the scan enable and the reset releases fan out to every flop, and get buffer trees built from the placement
+export FANOUT_TREE_PORTS = scan_en
+export FANOUT_TREE_FLOPS = u_rst_sync.release_out* u_regs.u_cfg_reset_sync.release_out*
+export FANOUT_TREE_LIMIT = 8
+export PRE_RESIZE_TCL = $(flow_dir)/repair_settings.tcl
+export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(flow_dir)/region_members.tcl
-export POST_DETAIL_PLACE_TCL = $(flow_dir)/place_report.tcl
+export HELD_REGIONS = u_window
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place_post.tcl
+
+# clock tree
+# the kit's fanout limit of 8 holds on the tree too, and skew is bounded so that the tree does not spend it on
+# timing
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(project_dir)/constraints/tcr_func.sdc
+export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
+export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SRAM_CLOCK_ADVANCE = 0.3
 
 # routing layers
-export MIN_ROUTING_LAYER = Metal2
+export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+
+# filler without decap cells, which break Metal1 spacing beside some cells
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route_pre.tcl

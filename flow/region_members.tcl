@@ -1,26 +1,41 @@
 set block [ord::get_db_block]
 
-# cells that placement or repair put inside a region and that belong to no group join the region's group, since
-# legalization would otherwise move them out of every region, far from their nets
+# the legalizer keeps every region to its own group's cells, so each cell joins the group of the region it stands
+# in after placement and repair, and a cell that repair moved out of every region leaves its group. Only the held
+# regions keep their cells wherever these stand.
 set boxes {}
+set held {}
 foreach region [$block getRegions] {
   set group [lindex [$region getGroups] 0]
   if {$group eq ""} continue
+  if {[lsearch -exact $::env(HELD_REGIONS) [$region getName]] >= 0} { lappend held $group }
   foreach box [$region getBoundaries] {
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
   }
 }
-set adopted 0
+
+set joined 0
+set released 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+  set own [$inst getGroup]
+  if {$own ne "NULL" && [lsearch -exact $held $own] >= 0} continue
   lassign [$inst getLocation] x y
+  set target "NULL"
   foreach box $boxes {
     lassign $box lx ly ux uy group
     if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
-      $group addInst $inst
-      incr adopted
+      set target $group
       break
     }
   }
+  if {$target eq $own} continue
+  if {$own ne "NULL"} { $own removeInst $inst }
+  if {$target ne "NULL"} {
+    $target addInst $inst
+    incr joined
+  } else {
+    incr released
+  }
 }
-puts "regions: $adopted cells joined the group of the region they stand in"
+puts "regions: $joined cells joined the group of the region they stand in, $released left every group"

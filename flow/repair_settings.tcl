@@ -1,0 +1,4 @@
+# repair keeps going on the ends within reach when some miss, and may spend area for speed, since the core is
+# sized by the srams' stacks and has room
+set_opt_config -close_reachable 1 -area_per_period 10
+set_effort high
