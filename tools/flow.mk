@@ -31,16 +31,32 @@ $(RESULTS)/1_synth.odb: $(NETLIST) constraints/tcr_func.sdc
 	$(ORFS) do-1_synth
 $(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR_SCRIPTS)
 	$(ORFS) do-2_1_floorplan
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/regions.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/macro_place_post.tcl \
+  flow/regions.tcl flow/channels.tcl flow/channel_mouths.tcl
 	$(ORFS) do-2_2_floorplan_macro
 $(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb flow/rows.tcl flow/capture_registers.tcl
 	$(ORFS) do-2_3_floorplan_tapcell
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_check.tcl
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/global_place_post.tcl \
+  flow/scan_stitch.tcl flow/fanout_trees.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/region_members.tcl flow/place_report.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/repair_settings.tcl flow/place_repair.tcl \
+  flow/region_members.tcl flow/detail_place_post.tcl flow/place_report.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl
+	$(ORFS) do-4_1_cts do-4_cts
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_pre.tcl
+	$(ORFS) do-5_1_grt
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(ORFS) do-gds
 
 # placed layout as DEF, which the sign-off command reads
 $(BUILD)/tcr_placed.def: $(RESULTS)/3_place.odb

@@ -36,7 +36,12 @@ read_rtl -top $top {*}$sources
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high
+# inner stages guide the equivalence checker and leave the netlist as it is
+set stages {}
+if {[info exists ::env(STAGES)]} {
+  set stages [list -stages $::env(STAGES)]
+}
+synthesize -effort high {*}$stages
 write_netlist -flat -paths $netlist
 
 report_design_area

@@ -1,0 +1,59 @@
+# equivalence with the RTL, included after flow.mk for SYNTH_EXE, THREADS and RTL_FILES
+EQCHECK_EXE ?= eqcheck
+EQCHECK_THREADS ?= 4
+EQCHECK_BUDGET ?= 900
+EQCHECK_JOB ?= netlist
+EQCHECK_BUILD := build/eqcheck
+EQCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQCHECK_LIBS := --lib $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lib $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: eqcheck test-eqcheck
+
+# reference without scan_out, which the RTL ties low and the layout gives to the chains
+$(EQCHECK_BUILD)/ref/tcr.v: design.json $(RTL_FILES)
+	mkdir -p $(@D)
+	$(SYNTH_EXE) ref --top tcr $(EQCHECK_LIBS) --remove-port scan_out --findings $(@D)/findings.txt \
+	  -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || (cat $(@D)/ref.log; exit 1)
+
+# the stages of a second synthesis guide the proof, and any netlist of the same RTL can use them
+$(EQCHECK_BUILD)/synth/tcr.v: tools/synth.tcl constraints/tcr_func.sdc design.json $(RTL_FILES)
+	rm -rf $(@D)/stages
+	mkdir -p $(@D)
+	THREADS=$(THREADS) STAGES=$(@D)/stages $(SYNTH_EXE) tools/synth.tcl tcr $@.tmp constraints/tcr_func.sdc \
+	  $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	mv $@.tmp $@
+
+# The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
+# build folder on a copy of the netlist below it. The run leaves the exit code in jobs/JOB.exit.
+define EQCHECK_RUN
+test -f "$(1)" || (echo "eqcheck: no netlist $(1)"; exit 1)
+run=$$(realpath $(EQCHECK_BUILD)) && \
+rm -rf $$run/jobs/$(2) $$run/jobs/$(2).* && \
+mkdir -p $$run/jobs/$(2) && \
+python3 tools/eqcheck/remove_output.py $(1) $$run/jobs/$(2)/tcr.v --top tcr --port scan_out && \
+sed -e 's#@CANDIDATE@#jobs/$(2)/tcr.v#' -e 's#@JOB@#jobs/$(2)#' -e 's#@KIT@#$(EQCHECK_KIT)#g' \
+  -e 's#@THREADS@#$(EQCHECK_THREADS)#' -e 's#@BUDGET@#$(EQCHECK_BUDGET)#' \
+  tools/eqcheck/tcr.yaml > $$run/jobs/$(2).yaml && \
+cd $$run && \
+start=$$(date +%s) && \
+{ $(EQCHECK_EXE) --config jobs/$(2).yaml > jobs/$(2).out 2>&1; echo $$? > jobs/$(2).exit; } && \
+{ grep -h "Verdict" jobs/$(2).out || tail -5 jobs/$(2).out; } && \
+echo "eqcheck: $(1) exit $$(cat jobs/$(2).exit) after $$(( $$(date +%s) - start )) s, report $$run/jobs/$(2).json"
+endef
+
+# only exit code 0 with an equivalent verdict passes
+eqcheck: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
+	$(call EQCHECK_RUN,$(NETLIST),$(EQCHECK_JOB))
+	test "$$(cat $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).exit)" -eq 0
+	grep -q '"verdict":"EQUIVALENT"' $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).json
+
+# the check must find the difference in a copy of the netlist with one NAND gate turned into a NOR
+test-eqcheck: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
+	mkdir -p $(EQCHECK_BUILD)/cases
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQCHECK_BUILD)/synth/tcr.v > $(EQCHECK_BUILD)/cases/nand_to_nor.v
+	test $$(diff $(EQCHECK_BUILD)/synth/tcr.v $(EQCHECK_BUILD)/cases/nand_to_nor.v | grep -c '^>') -eq 1
+	$(call EQCHECK_RUN,$(EQCHECK_BUILD)/cases/nand_to_nor.v,changed)
+	test "$$(cat $(EQCHECK_BUILD)/jobs/changed.exit)" -eq 1
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(EQCHECK_BUILD)/jobs/changed.json
+	@echo "eqcheck finds the changed gate in $(EQCHECK_BUILD)/cases/nand_to_nor.v as it should"
