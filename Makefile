@@ -2,13 +2,21 @@ include tools/flow.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: synth synth-report floorplan place def early check-floorplan check-slack test-check-floorplan lock validate
+.PHONY: synth synth-report floorplan place cts grt route final def early check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
 place: $(RESULTS)/3_place.odb
+
+cts: $(RESULTS)/4_cts.odb
+
+grt: $(RESULTS)/5_1_grt.odb
+
+route: $(RESULTS)/5_route.odb
+
+final: $(RESULTS)/6_final.gds
 
 def: $(BUILD)/tcr_placed.def
 
@@ -30,7 +38,7 @@ test-check-floorplan:
 
 # negative placed slack must stand in signoff/pending
 check-slack: $(RESULTS)/3_place.odb
-	python3 scripts/check_slack.py --report $(BUILD)/orfs/reports/ihp-sg13g2/tcr/base/3_detailed_place.rpt \
+	python3 scripts/check_slack.py --report $(LOGS)/3_5_place_dp.log \
 	  --key placed_setup_slack
 
 # sign-off: configuration, locked limits and the constraints of the placed design
@@ -44,3 +52,6 @@ early: $(BUILD)/tcr_placed.def
 	signoff run signoff/tcr.toml --early $< --out $(SIGNOFF_OUT)/early
 
 include tests/tests.mk
+include tests/reset_sim.mk
+include tests/scan_sim.mk
+include tools/eqcheck.mk

@@ -3,7 +3,8 @@ include tools/sim.mk
 PYTHON ?= python3
 TEST_JOBS ?= 4
 TEST_OUT := build/test
-TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-check-floorplan test-check-slack
+TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency reset-sim test-reset-sim \
+  test-scan-sim test-check-floorplan test-check-slack
 
 .PHONY: test $(TEST_PARTS)
 
