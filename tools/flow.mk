@@ -9,8 +9,23 @@ RESULTS := $(BUILD)/orfs/results/ihp-sg13g2/tcr/base
 LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/tcr/base
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
+# Each stage depends on a stamp of its inputs' content, which is rewritten only when that content changes, so a
+# fresh checkout with new file dates reuses the stages of a kept build folder. A stamp that did not exist yet is
+# dated back, so that a build folder from before the stamps is kept too.
+STAMPS := $(BUILD)/stamps
+.PHONY: FORCE
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.tmp
+	@if [ ! -e $$@ ]; then mv $$@.tmp $$@; touch -d @0 $$@; \
+	elif cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,tools/synth.tcl constraints/tcr_func.sdc design.json $(RTL_FILES)))
+
 # synthesis at the slow corner
-$(NETLIST): tools/synth.tcl constraints/tcr_func.sdc $(wildcard design.json) $(RTL_FILES)
+$(NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	THREADS=$(THREADS) $(SYNTH_EXE) tools/synth.tcl tcr $@.tmp constraints/tcr_func.sdc $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
@@ -24,30 +39,39 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 FLOOR_SCRIPTS := flow/config.mk flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/south_pins.txt \
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
 
-$(RESULTS)/1_synth.odb: $(NETLIST) constraints/tcr_func.sdc
+$(eval $(call content_stamp,floorplan,$(FLOOR_SCRIPTS)))
+$(eval $(call content_stamp,macros,flow/macros.tcl flow/macro_place_post.tcl flow/regions.tcl flow/channels.tcl \
+  flow/channel_mouths.tcl))
+$(eval $(call content_stamp,rows,flow/rows.tcl flow/capture_registers.tcl))
+$(eval $(call content_stamp,grid,flow/pdn.tcl flow/pdn_check.tcl))
+$(eval $(call content_stamp,global_place,flow/global_place.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+  flow/fanout_trees.tcl))
+$(eval $(call content_stamp,place,flow/repair_settings.tcl flow/place_repair.tcl flow/region_members.tcl \
+  flow/detail_place_post.tcl flow/place_report.tcl))
+$(eval $(call content_stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl constraints/tcr_func.sdc))
+$(eval $(call content_stamp,grt,flow/fastroute.tcl flow/global_route_pre.tcl))
+
+$(RESULTS)/1_synth.odb: $(NETLIST)
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/tcr_func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOOR_SCRIPTS)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) do-2_1_floorplan
-$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb flow/macros.tcl flow/macro_place_post.tcl \
-  flow/regions.tcl flow/channels.tcl flow/channel_mouths.tcl
+$(RESULTS)/2_2_floorplan_macro.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/macros.sha
 	$(ORFS) do-2_2_floorplan_macro
-$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb flow/rows.tcl flow/capture_registers.tcl
+$(RESULTS)/2_3_floorplan_tapcell.odb: $(RESULTS)/2_2_floorplan_macro.odb $(STAMPS)/rows.sha
 	$(ORFS) do-2_3_floorplan_tapcell
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl flow/pdn_check.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_3_floorplan_tapcell.odb $(STAMPS)/grid.sha
 	$(ORFS) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/global_place.tcl flow/global_place_post.tcl \
-  flow/scan_stitch.tcl flow/fanout_trees.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/global_place.sha
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/repair_settings.tcl flow/place_repair.tcl \
-  flow/region_members.tcl flow/detail_place_post.tcl flow/place_report.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/place.sha
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/global_route_pre.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
