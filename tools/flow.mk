@@ -32,9 +32,12 @@ $(NETLIST): $(STAMPS)/synth.sha
 	mv $@.tmp $@
 
 # the layout flow, one rule per stage so that a change restarts only the stages after it
+# The tree builder takes leaves of 8 loads at most, the kit's fanout limit, and a skew bound of 0.15 ns, without
+# which it spends skew on timing.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/orfs OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   CELL_AREA_ESTIMATE=$(CELL_AREA_ESTIMATE) \
+  CTS_ARGS="-sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets" \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 FLOOR_SCRIPTS := flow/config.mk flow/outline.tcl flow/geometry.tcl flow/pins.tcl flow/south_pins.txt \
   flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl
@@ -46,10 +49,11 @@ $(eval $(call content_stamp,rows,flow/rows.tcl flow/capture_registers.tcl))
 $(eval $(call content_stamp,grid,flow/pdn.tcl flow/pdn_check.tcl))
 $(eval $(call content_stamp,global_place,flow/global_place.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
   flow/fanout_trees.tcl))
-$(eval $(call content_stamp,place,flow/repair_settings.tcl flow/place_repair.tcl flow/region_members.tcl \
-  flow/detail_place_post.tcl flow/place_report.tcl))
-$(eval $(call content_stamp,cts,flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl constraints/tcr_func.sdc))
-$(eval $(call content_stamp,grt,flow/fastroute.tcl flow/global_route_pre.tcl))
+$(eval $(call content_stamp,place,tools/repair_settings.tcl flow/place_repair.tcl flow/region_members.tcl \
+  flow/detail_place_post.tcl flow/place_report.tcl flow/window_report.tcl))
+$(eval $(call content_stamp,cts,tools/repair_settings.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl constraints/tcr_func.sdc))
+$(eval $(call content_stamp,grt,tools/repair_settings.tcl flow/fastroute.tcl flow/global_route_pre.tcl))
+$(eval $(call content_stamp,final,flow/final_report.tcl flow/clock_report.tcl flow/window_report.tcl))
 
 $(RESULTS)/1_synth.odb: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -77,7 +81,7 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(ORFS) do-gds
