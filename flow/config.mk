@@ -66,16 +66,15 @@ export SYNC_FIRST_STAGE = *.sync_meta* *.release_meta*
 export FANOUT_TREE_PORTS = scan_en
 export FANOUT_TREE_FLOPS = u_rst_sync.release_out* u_regs.u_cfg_reset_sync.release_out*
 export FANOUT_TREE_LIMIT = 8
-export PRE_RESIZE_TCL = $(flow_dir)/repair_settings.tcl
+export REPAIR_SETTINGS = $(project_dir)/tools/repair_settings.tcl
+export PRE_RESIZE_TCL = $(REPAIR_SETTINGS)
 export POST_RESIZE_TCL = $(flow_dir)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(flow_dir)/region_members.tcl
 export HELD_REGIONS = u_window
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/detail_place_post.tcl
 
 # clock tree
-# the kit's fanout limit of 8 holds on the tree too, and skew is bounded so that the tree does not spend it on
-# timing
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -repair_clock_nets
+export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(project_dir)/constraints/tcr_func.sdc
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
@@ -90,3 +89,6 @@ export MAX_ROUTING_LAYER = Metal5
 # filler without decap cells, which break Metal1 spacing beside some cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route_pre.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl

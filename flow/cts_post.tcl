@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] repair_settings.tcl]
+source $::env(REPAIR_SETTINGS)
 
 # port budgets count from the built tree, so the constraints are read again
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] repair_settings.tcl]
+source $::env(REPAIR_SETTINGS)
 
 # the units' regions have served placement, and the tree builder keeps its buffers out of every region, which
 # left leaves of gated trees 800 um from their registers. Each region goes, and its box stays on the block as a

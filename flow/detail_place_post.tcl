@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] repair_settings.tcl]
+source $::env(REPAIR_SETTINGS)
 
 # legalization lengthens some nets, whose drivers are repaired again before a last legalization
 estimate_parasitics -placement

@@ -1,1 +1,1 @@
-source [file join [file dirname [info script]] repair_settings.tcl]
+source $::env(REPAIR_SETTINGS)

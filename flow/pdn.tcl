@@ -9,9 +9,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell grid
 # each Metal5 strap lies over a rail of its own net and is joined to it by single via stacks every 7.68 um,
-# since one long via array would close Metal2 to Metal4 along the whole row.
+# since one long via array would close Metal2 to Metal4 along the whole row. The straps stay under 1.4 um wide,
+# from which the kit asks two cuts of every via that lands on them.
 set row_height 3.78
-set strap_width 1.6
+set strap_width 1.2
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $strap_width -pitch [expr {12 * $row_height}] \
