@@ -2,7 +2,8 @@ include tools/flow.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: synth synth-report floorplan place cts grt route final def early check-floorplan check-slack test-check-floorplan lock validate
+.PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
+  eqcheck-routed scan-sim-routed check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
 
@@ -16,7 +17,33 @@ grt: $(RESULTS)/5_1_grt.odb
 
 route: $(RESULTS)/5_route.odb
 
-final: $(RESULTS)/6_final.gds
+final: $(RESULTS)/6_final.def
+
+gds: $(RESULTS)/6_final.gds
+
+# routed layout: router DRC, wiring, unrouted nets and slack against the pending list
+check-route: $(RESULTS)/6_final.def
+	ODB_FILE=$(RESULTS)/6_final.odb $(PNR_EXE) -exit -no_init tools/route_check.tcl > $(BUILD)/route_check.log 2>&1
+	python3 scripts/check_route.py --router-log $(LOGS)/5_2_route.log --check-log $(BUILD)/route_check.log \
+	  --report $(LOGS)/6_report.log
+	@grep -h "^clock report:\|^window" $(LOGS)/6_report.log
+
+# the check must fail on router violations, a wiring fault, an unrouted net and unlisted negative slack
+test-check-route:
+	! python3 scripts/check_route.py --router-log tests/cases/route/router.log --check-log tests/cases/route/check.log \
+	  --report tests/cases/route/report.log --pending tests/cases/slack/pending_empty > $(BUILD)/check_route_bad.log
+	grep -q "^FAIL  route: 3 router DRC violations" $(BUILD)/check_route_bad.log
+	grep -q "^FAIL  route: 1 wiring faults" $(BUILD)/check_route_bad.log
+	grep -q "^FAIL  route: 1 unrouted nets" $(BUILD)/check_route_bad.log
+	grep -q "^FAIL  routed_setup_slack -0.120 ns" $(BUILD)/check_route_bad.log
+	@echo "check_route fails on tests/cases/route as it should"
+
+# the routed netlist, scan chains and all, against the RTL and through a scan shift
+eqcheck-routed: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory eqcheck NETLIST=$(RESULTS)/6_final.v EQCHECK_JOB=routed
+
+scan-sim-routed: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(RESULTS)/6_final.v
 
 def: $(BUILD)/tcr_placed.def
 

@@ -4,7 +4,7 @@ PYTHON ?= python3
 TEST_JOBS ?= 4
 TEST_OUT := build/test
 TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency reset-sim test-reset-sim \
-  test-scan-sim test-check-floorplan test-check-slack
+  test-scan-sim test-check-floorplan test-check-slack test-check-route
 
 .PHONY: test $(TEST_PARTS)
 
