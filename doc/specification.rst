@@ -252,7 +252,8 @@ that the unit's output rule is the same as every other unit's. The lane's clock
 gate stops its pipeline while none of its stages holds a chip.
 
 Chip placed by the NCO in cycle n (T9 of that position) leaves T5 at the end
-of cycle n+6 and enters the derotator (stage K1) in cycle n+7.
+of cycle n+6, is registered at the carrier's input at the end of cycle n+7 and
+enters the derotator (stage K1) in cycle n+8.
 
 Gardner detector and loop filter
 --------------------------------
@@ -337,6 +338,11 @@ Carrier loop
 Derotator
 ~~~~~~~~~
 
+The lanes are placed up to 2 mm from the carrier, so every signal that the
+carrier takes from them (the chip flags, the skip marks and the on-time values)
+is registered at the carrier's input first. This transport stage lies ahead of
+K1 and outside the carrier loop.
+
 Each lane's on-time value y enters the derotator (stage K1) with the phase
 theta of its position. The phase is 24 bits (2^24 is one turn). The table
 index is i = (theta >> 14) + ((theta >> 13) & 1) mod 1024, and the table gives
@@ -351,10 +357,11 @@ scripts/gen_tables.py, which both the RTL and the model use.
    * - Stage
      - Operation
    * - K1
-     - the four products yI c, yQ s, yQ c, yI s are registered
+     - the sums yI c + yQ s + 2^13 and yQ c - yI s + 2^13 are registered
    * - K2
-     - zI = sat_16(rnd(yI c + yQ s, 14)); zQ = sat_16(rnd(yQ c - yI s, 14)); the
-       correlator accumulates the pilot chips of this cycle
+     - zI = sat_16(rnd(yI c + yQ s, 14)); zQ = sat_16(rnd(yQ c - yI s, 14)),
+       that is, the K1 sums shifted by 14 and saturated; the correlator
+       accumulates the pilot chips of this cycle
    * - K3
      - phase detector on a completed block
    * - K4
@@ -452,9 +459,9 @@ derotator:
    * - Cycle
      - Stage
    * - 1 (t)
-     - derotator product of the block's last chip
+     - derotator sums of products of the block's last chip
    * - 2
-     - rounding, last correlator accumulation
+     - rounding and saturation, last correlator accumulation
    * - 3
      - phase detector
    * - 4
@@ -561,12 +568,19 @@ of 1.99 samples per chip or more. A mark that finds the queue full is lost, and
 the chips after it then carry an index one too low until the ring empties; this
 needs an input below its specified range for thousands of cycles.
 
+The carrier sits about 1 mm from the buffer, so every output of the carrier
+that the buffer takes is registered at the buffer's input, all in the same
+cycle. The buffer's logic sees each chip, block phase and segment parameter
+one cycle after the carrier gives it, and every chip reaches the chip port one
+cycle later than it would without these registers.
+
 Writes are made only in even cycles and reads only in odd cycles, by a parity
-bit that resets to 0 (even) and toggles every cycle. No SRAM ever sees a read
-and a write in one cycle. A packer collects the chips from the derotator into
-words and writes each complete word in the next even cycle. An unpacker reads
-one word in an odd cycle when its output queue has room. At two chips per
-cycle one word every second cycle keeps up in both directions.
+bit that resets to 1 (odd) and toggles every cycle. It starts odd so that the
+accesses keep the same phase to the chips behind the input registers. No SRAM
+ever sees a read and a write in one cycle. A packer collects the chips from
+the derotator into words and writes each complete word in the next even cycle.
+An unpacker reads one word in an odd cycle when its output queue has room. At
+two chips per cycle one word every second cycle keeps up in both directions.
 The read data is registered in the channel right at the SRAM's pins, with no
 logic in front, and the 4:1 bank multiplexer between pairs is the next
 pipeline stage.
@@ -632,8 +646,9 @@ BIST drives the macros' own BIST inputs through registers and reads back
 through the functional bank multiplexer. It runs only with the buffer halted
 and both chip valids forced low. While it runs the carrier returns to
 acquisition, stops its pilot counter and drops a pending strobe decision, and
-the chips that reach the buffer are dropped. The position index, F, w and the
-phase keep running. The header detector must give no strobe within
+the chips that reach the buffer are dropped. These are the chips at the
+buffer's input from the cycle in which ``bist_en`` rises to the second cycle
+after it falls. The position index, F, w and the phase keep running. The header detector must give no strobe within
 ``FRM_DELAY`` cycles after BIST ends, since the chip it would name was dropped. Each ``tcr_sram`` wrapper holds the sequencer
 that keeps the datasheet's rule of no access in the cycle before and after
 A_BIST_EN changes. On leaving BIST, the ring pointers, the packer and the

@@ -127,15 +127,16 @@ u_carrier (tcr_carrier)
    * - lane_pos, lane_skip
      - in
      - LANES each
-     - the lanes' out_pos and out_skip (derotator input, K1)
+     - the lanes' out_pos and out_skip, registered in the unit's transport
+       stage one cycle ahead of K1
    * - lane_on_i, lane_on_q
      - in
      - 16 LANES each
-     - the lanes' on-time interpolants
+     - the lanes' on-time interpolants, registered with lane_pos
    * - sel_pos, sel_skip
      - in
      - LANES each
-     - u_timing's sel_pos and sel_skip: these chips enter K1 five cycles later,
+     - u_timing's sel_pos and sel_skip: these chips enter K1 six cycles later,
        so the phase NCO can run three cycles ahead of the derotator
    * - frm_strobe
      - in
@@ -211,7 +212,7 @@ u_buffer (tcr_buffer)
    * - wr_*, seg_*, blk_*
      - in
      - as above
-     - from u_carrier
+     - from u_carrier, registered at the unit's input in one cycle
    * - bist_en, bist_bank, bist_addr, bist_wen, bist_ren, bist_wdata
      - in
      - 1, 3, 9, 1, 1, 64
@@ -223,7 +224,8 @@ u_buffer (tcr_buffer)
    * - bist_hold
      - out
      - 1
-     - BIST runs (to u_carrier)
+     - BIST runs (to u_carrier), high from one cycle after ``bist_en``
+       rises until two cycles after it falls
    * - out_q
      - out
      - 16

@@ -42,6 +42,47 @@ module tcr_buffer #(
 
   localparam int QueueWords = 3;
 
+  // transport registers. The carrier is about 1 mm away, so all of its
+  // outputs are registered here in the same cycle, and the buffer's logic
+  // starts from these.
+  logic [LANES-1:0]    in_pos;
+  logic [LANES-1:0]    in_skip;
+  logic [LANES-1:0]    in_pass;
+  logic [LANES-1:0]    in_seg_start;
+  logic [16*LANES-1:0] in_i;
+  logic [16*LANES-1:0] in_q;
+  logic [15:0]         in_n;
+  logic [12:0]         in_seg_len;
+  logic [6:0]          in_seg_lp;
+  logic [11:0]         in_seg_n;
+  logic                in_blk_valid;
+  logic                in_blk_first;
+  logic [15:0]         in_blk_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_pos <= '0;
+      in_blk_valid <= 1'b0;
+    end else begin
+      in_pos <= wr_pos;
+      in_blk_valid <= blk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_skip <= wr_skip;
+    in_pass <= wr_pass;
+    in_seg_start <= wr_seg_start;
+    in_i <= wr_i;
+    in_q <= wr_q;
+    in_n <= wr_n;
+    in_seg_len <= seg_len;
+    in_seg_lp <= seg_lp;
+    in_seg_n <= seg_n;
+    in_blk_first <= blk_first;
+    in_blk_phase <= blk_phase;
+  end
+
   // bist port registers
   logic       bist_request;
   logic [7:0] bist_bank_write;
@@ -76,21 +117,23 @@ module tcr_buffer #(
     bist_data <= bist_wdata;
   end
 
-  // halt, held two cycles past bist so that the wrappers have settled
-  // before the first functional access
-  logic [1:0] bist_leave;
+  // halt, held three cycles past bist: two so that the wrappers have
+  // settled before the first functional access, and one more for the chips
+  // in the transport registers, which reached the port while the carrier was
+  // still held. The carrier's hold ends a cycle before the halt.
+  logic [2:0] bist_leave;
   logic       halt;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_leave <= '0;
     end else begin
-      bist_leave <= {bist_leave[0], bist_request};
+      bist_leave <= {bist_leave[1:0], bist_request};
     end
   end
 
   assign halt = bist_request || (|bist_leave);
-  assign bist_hold = halt;
+  assign bist_hold = bist_request || (|bist_leave[1:0]);
 
   // next position index, kept through bist
   logic [15:0] next_index;
@@ -98,12 +141,12 @@ module tcr_buffer #(
   logic [15:0] arriving;
 
   if (LANES == 2) begin : g_two_lanes
-    assign arriving = wr_pos[1] ? 16'd2 + 16'(wr_skip[1]) : 16'd1;
+    assign arriving = in_pos[1] ? 16'd2 + 16'(in_skip[1]) : 16'd1;
   end else begin : g_one_lane
     assign arriving = 16'd1;
   end
 
-  assign next_index_new = wr_pos[0] ? wr_n + arriving : next_index;
+  assign next_index_new = in_pos[0] ? in_n + arriving : next_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,9 +167,9 @@ module tcr_buffer #(
     .rst_n        (rst_n),
     .scan_mode    (scan_mode),
     .halt         (halt),
-    .wr_pos       (wr_pos),
-    .wr_i         (wr_i),
-    .wr_q         (wr_q),
+    .wr_pos       (in_pos),
+    .wr_i         (in_i),
+    .wr_q         (in_q),
     .chip_count   (chip_count),
     .word_done    (word_done),
     .word_address (word_address),
@@ -141,7 +184,7 @@ module tcr_buffer #(
   logic             mark_second_valid;
   logic [13:0]      mark_second_chip;
 
-  assign mark_lane = wr_pos & wr_skip;
+  assign mark_lane = in_pos & in_skip;
 
   tcr_buffer_marks u_marks (
     .clk          (clk),
@@ -424,56 +467,54 @@ module tcr_buffer #(
   end
 
   // segments and release
-  logic [1:0]  pop_count;
-  logic        head_valid;
-  logic [13:0] head_start_chip;
-  logic [13:0] head_end_chip;
-  logic        head_start_odd;
-  logic [15:0] head_pilot_index;
-  logic        head_released;
-  logic [31:0] head_ramp;
-  logic [31:0] head_step;
-  logic        next_valid;
-  logic [13:0] next_start_chip;
-  logic [13:0] next_end_chip;
-  logic        next_start_odd;
-  logic        next_released;
-  logic [31:0] next_ramp;
-  logic [31:0] next_step;
+  logic [1:0]       pop_count;
+  logic [1:0]       segment_head;
+  logic [3:0][13:0] bound_start_chip;
+  logic [3:0][13:0] bound_end_chip;
+  logic [3:0][15:0] bound_pilot_index;
+  logic             head_valid;
+  logic             head_start_odd;
+  logic             head_released;
+  logic [31:0]      head_ramp;
+  logic [31:0]      head_step;
+  logic             next_valid;
+  logic             next_start_odd;
+  logic             next_released;
+  logic [31:0]      next_ramp;
+  logic [31:0]      next_step;
 
   tcr_buffer_segments #(.LANES(LANES)) u_segments (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_mode        (scan_mode),
-    .halt             (halt),
-    .wr_pos           (wr_pos),
-    .wr_skip          (wr_skip),
-    .wr_pass          (wr_pass),
-    .wr_seg_start     (wr_seg_start),
-    .wr_n             (wr_n),
-    .seg_len          (seg_len),
-    .seg_lp           (seg_lp),
-    .seg_n            (seg_n),
-    .chip_count       (chip_count),
-    .blk_valid        (blk_valid),
-    .blk_first        (blk_first),
-    .blk_phase        (blk_phase),
-    .pop_count        (pop_count),
-    .head_valid       (head_valid),
-    .head_start_chip  (head_start_chip),
-    .head_end_chip    (head_end_chip),
-    .head_start_odd   (head_start_odd),
-    .head_pilot_index (head_pilot_index),
-    .head_released    (head_released),
-    .head_ramp        (head_ramp),
-    .head_step        (head_step),
-    .next_valid       (next_valid),
-    .next_start_chip  (next_start_chip),
-    .next_end_chip    (next_end_chip),
-    .next_start_odd   (next_start_odd),
-    .next_released    (next_released),
-    .next_ramp        (next_ramp),
-    .next_step        (next_step)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_mode         (scan_mode),
+    .halt              (halt),
+    .wr_pos            (in_pos),
+    .wr_skip           (in_skip),
+    .wr_pass           (in_pass),
+    .wr_seg_start      (in_seg_start),
+    .wr_n              (in_n),
+    .seg_len           (in_seg_len),
+    .seg_lp            (in_seg_lp),
+    .seg_n             (in_seg_n),
+    .chip_count        (chip_count),
+    .blk_valid         (in_blk_valid),
+    .blk_first         (in_blk_first),
+    .blk_phase         (in_blk_phase),
+    .pop_count         (pop_count),
+    .head              (segment_head),
+    .bound_start_chip  (bound_start_chip),
+    .bound_end_chip    (bound_end_chip),
+    .bound_pilot_index (bound_pilot_index),
+    .head_valid        (head_valid),
+    .head_start_odd    (head_start_odd),
+    .head_released     (head_released),
+    .head_ramp         (head_ramp),
+    .head_step         (head_step),
+    .next_valid        (next_valid),
+    .next_start_odd    (next_start_odd),
+    .next_released     (next_released),
+    .next_ramp         (next_ramp),
+    .next_step         (next_step)
   );
 
   // unpacker
@@ -495,17 +536,16 @@ module tcr_buffer #(
     .queue_write       (function_held),
     .queue_word        (bank_word),
     .queue_pop         (queue_pop),
+    .head              (segment_head),
+    .bound_start_chip  (bound_start_chip),
+    .bound_end_chip    (bound_end_chip),
+    .bound_pilot_index (bound_pilot_index),
     .head_valid        (head_valid),
-    .head_start_chip   (head_start_chip),
-    .head_end_chip     (head_end_chip),
     .head_start_odd    (head_start_odd),
-    .head_pilot_index  (head_pilot_index),
     .head_released     (head_released),
     .head_ramp         (head_ramp),
     .head_step         (head_step),
     .next_valid        (next_valid),
-    .next_start_chip   (next_start_chip),
-    .next_end_chip     (next_end_chip),
     .next_start_odd    (next_start_odd),
     .next_released     (next_released),
     .next_ramp         (next_ramp),

@@ -33,14 +33,17 @@ module tcr_buffer_divider (
 
   assign busy = state != Idle;
 
-  // phase difference D, as sign and magnitude
+  // phase difference D, as sign and magnitude; both subtractions run side by
+  // side, so that no negation follows the first
   logic [15:0] difference;
+  logic [15:0] difference_back;
   logic        difference_negative;
   logic [15:0] difference_magnitude;
 
   assign difference = phase_end - phase_start;
+  assign difference_back = phase_start - phase_end;
   assign difference_negative = difference[15];
-  assign difference_magnitude = difference_negative ? 16'(-difference) : difference;
+  assign difference_magnitude = difference_negative ? difference_back : difference;
 
   // restoring division of |D| * 2^16 by M, two quotient bits per cycle
   logic        negative;

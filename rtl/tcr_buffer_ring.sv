@@ -28,10 +28,12 @@ module tcr_buffer_ring #(
 
   localparam int CreditBits = 3;
 
-  // access parity, 0 in even cycles
+  // access parity, 0 in even cycles. It resets to 1 because the input
+  // registers hold every chip for a cycle, and the chips then meet the same
+  // access phase as they have at the carrier's output.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      parity <= 1'b0;
+      parity <= 1'b1;
     end else begin
       parity <= !parity;
     end

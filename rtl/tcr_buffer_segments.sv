@@ -26,18 +26,20 @@ module tcr_buffer_segments #(
   // segments that the output has passed
   input  logic [1:0]          pop_count,
 
+  // the bounds of all four entries, which the read side tests before it
+  // picks the oldest segment by the head pointer
+  output logic [1:0]          head,
+  output logic [3:0][13:0]    bound_start_chip,
+  output logic [3:0][13:0]    bound_end_chip,
+  output logic [3:0][15:0]    bound_pilot_index,
+
   // oldest segment and the one after it
   output logic                head_valid,
-  output logic [13:0]         head_start_chip,
-  output logic [13:0]         head_end_chip,
   output logic                head_start_odd,
-  output logic [15:0]         head_pilot_index,
   output logic                head_released,
   output logic [31:0]         head_ramp,
   output logic [31:0]         head_step,
   output logic                next_valid,
-  output logic [13:0]         next_start_chip,
-  output logic [13:0]         next_end_chip,
   output logic                next_start_odd,
   output logic                next_released,
   output logic [31:0]         next_ramp,
@@ -68,7 +70,6 @@ module tcr_buffer_segments #(
   logic [Entries-1:0][31:0]  entry_ramp;
   logic [Entries-1:0][31:0]  entry_step;
 
-  logic [1:0] head;
   logic [1:0] tail;
   logic [1:0] calc;
 
@@ -77,7 +78,6 @@ module tcr_buffer_segments #(
   logic [1:0]       passing;
   logic [1:0]       inner;
   logic [1:0]       marked;
-  logic [1:0][15:0] index;
   logic [1:0][13:0] chip;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_class
@@ -97,8 +97,6 @@ module tcr_buffer_segments #(
     end
   end
 
-  assign index[0] = wr_n;
-  assign index[1] = wr_n + 16'd1 + 16'(marked[1]);
   assign chip[0] = chip_count;
   assign chip[1] = chip_count + 14'd1;
 
@@ -109,8 +107,10 @@ module tcr_buffer_segments #(
   // starts the segment.
   logic block_recent;
   logic block_before;
+  logic skipped_start;
 
   assign block_before = blk_valid || block_recent;
+  assign skipped_start = marked[0] && block_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,35 +122,65 @@ module tcr_buffer_segments #(
     end
   end
 
-  // segment ends
+  // first position of a new segment, as an offset from wr_n: the lane 0 chip
+  // or its skipped position, else the lane 1 chip
+  logic [15:0] push_offset;
+  logic [15:0] push_start;
+  logic [13:0] push_chip;
+  logic        push;
+
+  assign push = start[0] || start[1];
+  assign push_offset = start[0] ? -16'(skipped_start) : 16'd1 + 16'(marked[1]);
+  assign push_start = wr_n + push_offset;
+  assign push_chip = chip_count + 14'(!start[0]);
+
+  // segment ends. Every test against the end is made on one difference,
+  // distance = wr_n - segment_end, with the small steps to the lane 1 chip
+  // folded into constant tests, so that no adder follows another. A segment
+  // that lane 0 starts has its end seg_len positions on, which gives the
+  // lane 1 test without wr_n.
   logic        segment_open;
   logic [15:0] segment_end;
   logic [1:0]  open_entry;
+  logic [15:0] distance;
+  logic [15:0] started_distance;
+
+  assign distance = wr_n - segment_end;
+  assign started_distance = 16'd1 + 16'(marked[1]) + 16'(skipped_start) - 16'(seg_len);
+
+  // sign of value + step for a step of 0 to 3: the sum changes sign only
+  // when the carry runs through bits 14 to 2
+  function automatic logic negative_after(input logic [15:0] value, input logic [1:0] step);
+    negative_after = value[15] ^ (&value[14:2] && 3'(value[1:0]) + 3'(step) >= 3'd4);
+  endfunction
+
+  logic first_reached;
+  logic first_last;
+  logic second_reached;
+  logic second_last;
+
+  assign first_reached = !distance[15];
+  assign first_last = distance == 16'hFFFF;
+
+  always_comb begin
+    if (start[0]) begin
+      second_reached = !started_distance[15];
+      second_last = started_distance == 16'hFFFF;
+    end else begin
+      second_reached = !negative_after(distance, 2'd1 + 2'(marked[1]));
+      second_last = distance == 16'hFFFE - 16'(marked[1]);
+    end
+  end
 
   logic        end_first;
   logic        full_first;
   logic [13:0] end_first_chip;
   logic        open_first;
-  logic [15:0] end_after_first;
   logic        end_second;
   logic        full_second;
   logic [13:0] end_second_chip;
   logic [1:0]  end_second_entry;
   logic        open_second;
-
-  logic        push;
-  logic [15:0] push_start;
-  logic [13:0] push_chip;
-
-  assign push = start[0] || start[1];
-  assign push_start = start[0] ? wr_n - 16'(marked[0] && block_before) : index[1];
-  assign push_chip = start[0] ? chip[0] : chip[1];
-
-  logic signed [15:0] first_from_end;
-  logic signed [15:0] second_from_end;
-
-  assign first_from_end = index[0] - segment_end;
-  assign second_from_end = index[1] - end_after_first;
 
   always_comb begin
     end_first = 1'b0;
@@ -158,8 +188,8 @@ module tcr_buffer_segments #(
     end_first_chip = chip[0];
     if (segment_open && (start[0] || passing[0])) begin
       end_first = 1'b1;
-      full_first = first_from_end >= 0;
-    end else if (segment_open && inner[0] && index[0] == segment_end - 16'd1) begin
+      full_first = first_reached;
+    end else if (segment_open && inner[0] && first_last) begin
       end_first = 1'b1;
       full_first = 1'b1;
       end_first_chip = chip[1];
@@ -167,7 +197,6 @@ module tcr_buffer_segments #(
   end
 
   assign open_first = start[0] || (segment_open && !end_first);
-  assign end_after_first = start[0] ? push_start + 16'(seg_len) : segment_end;
   assign end_second_entry = start[0] ? tail : open_entry;
 
   always_comb begin
@@ -176,11 +205,11 @@ module tcr_buffer_segments #(
     end_second_chip = chip[1];
     if (open_first && (start[1] || passing[1])) begin
       end_second = 1'b1;
-      full_second = second_from_end >= 0;
-    end else if (open_first && inner[1] && index[1] == end_after_first - 16'd1) begin
+      full_second = second_reached;
+    end else if (open_first && inner[1] && second_last) begin
       end_second = 1'b1;
       full_second = 1'b1;
-      end_second_chip = chip[1] + 14'd1;
+      end_second_chip = chip_count + 14'd2;
     end
   end
 
@@ -198,7 +227,7 @@ module tcr_buffer_segments #(
     end else begin
       segment_open <= LANES == 2 ? open_second : open_first;
       if (push) begin
-        segment_end <= push_start + 16'(seg_len);
+        segment_end <= wr_n + push_offset + 16'(seg_len);
         open_entry <= tail;
       end
     end
@@ -285,8 +314,8 @@ module tcr_buffer_segments #(
   logic [15:0] push_pilot;
   logic [13:0] push_end_chip;
 
-  assign push_pilot = push_start + 16'(seg_n);
-  assign push_end_chip = push_chip + 14'(seg_len);
+  assign push_pilot = wr_n + push_offset + 16'(seg_n);
+  assign push_end_chip = chip_count + 14'(!start[0]) + 14'(seg_len);
 
   for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
     logic push_here;
@@ -441,17 +470,16 @@ module tcr_buffer_segments #(
 
   assign head_next = head + 2'd1;
 
+  assign bound_start_chip = entry_start_chip;
+  assign bound_end_chip = entry_end_chip;
+  assign bound_pilot_index = entry_pilot_index;
+
   assign head_valid = entry_valid[head];
-  assign head_start_chip = entry_start_chip[head];
-  assign head_end_chip = entry_end_chip[head];
   assign head_start_odd = entry_start_odd[head];
-  assign head_pilot_index = entry_pilot_index[head];
   assign head_released = entry_released[head];
   assign head_ramp = entry_ramp[head];
   assign head_step = entry_step[head];
   assign next_valid = entry_valid[head_next];
-  assign next_start_chip = entry_start_chip[head_next];
-  assign next_end_chip = entry_end_chip[head_next];
   assign next_start_odd = entry_start_odd[head_next];
   assign next_released = entry_released[head_next];
   assign next_ramp = entry_ramp[head_next];

@@ -15,17 +15,16 @@ module tcr_buffer_unpacker #(
   output logic                       queue_pop,
 
   // segments
+  input  logic [1:0]                 head,
+  input  logic [3:0][13:0]           bound_start_chip,
+  input  logic [3:0][13:0]           bound_end_chip,
+  input  logic [3:0][15:0]           bound_pilot_index,
   input  logic                       head_valid,
-  input  logic [13:0]                head_start_chip,
-  input  logic [13:0]                head_end_chip,
   input  logic                       head_start_odd,
-  input  logic [15:0]                head_pilot_index,
   input  logic                       head_released,
   input  logic [31:0]                head_ramp,
   input  logic [31:0]                head_step,
   input  logic                       next_valid,
-  input  logic [13:0]                next_start_chip,
-  input  logic [13:0]                next_end_chip,
   input  logic                       next_start_odd,
   input  logic                       next_released,
   input  logic [31:0]                next_ramp,
@@ -50,10 +49,11 @@ module tcr_buffer_unpacker #(
   output logic [LANES-1:0][9:0]      slot_index
 );
 
-  // output queue of words
+  // output queue of words. The pointers are one-hot, one bit per word, so
+  // the head is an and-or of the words and no pointer value lies past them.
   logic [QUEUE_WORDS-1:0][127:0] queue_entry;
-  logic [1:0]                    queue_write_pointer;
-  logic [1:0]                    queue_read_pointer;
+  logic [QUEUE_WORDS-1:0]        queue_write_select;
+  logic [QUEUE_WORDS-1:0]        queue_read_select;
   logic [2:0]                    queue_level;
   logic [127:0]                  queue_head;
 
@@ -62,7 +62,7 @@ module tcr_buffer_unpacker #(
     logic         entry_clk;
     logic [127:0] entry_word;
 
-    assign entry_write = queue_write && !halt && queue_write_pointer == 2'(entry);
+    assign entry_write = queue_write && !halt && queue_write_select[entry];
 
     tcr_clock_gate u_gate (
       .clk       (clk),
@@ -78,68 +78,123 @@ module tcr_buffer_unpacker #(
     assign queue_entry[entry] = entry_word;
   end
 
-  assign queue_head = queue_entry[queue_read_pointer];
+  always_comb begin
+    queue_head = '0;
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+      if (queue_read_select[entry]) begin
+        queue_head = queue_head | queue_entry[entry];
+      end
+    end
+  end
 
-  function automatic logic [1:0] following(input logic [1:0] pointer);
-    following = pointer == 2'(QUEUE_WORDS - 1) ? 2'd0 : pointer + 2'd1;
+  function automatic logic [QUEUE_WORDS-1:0] following(input logic [QUEUE_WORDS-1:0] select);
+    following = {select[QUEUE_WORDS-2:0], select[QUEUE_WORDS-1]};
   endfunction
 
   // group classes by ring address; chip l of the group lies at or after a
-  // bound when the group's first chip lies at most l before it
-  logic [13:0]    out_chip;
-  logic [13:0]    from_head_start;
-  logic [13:0]    from_head_end;
-  logic [13:0]    from_next_start;
-  logic [13:0]    from_next_end;
-  logic [LANES:0] in_head;
-  logic [LANES:0] in_next;
-  logic [LANES:0] past_head;
-  logic [LANES:0] past_next;
-
-  assign from_head_start = out_chip - head_start_chip;
-  assign from_head_end = out_chip - head_end_chip;
-  assign from_next_start = out_chip - next_start_chip;
-  assign from_next_end = out_chip - next_end_chip;
+  // bound when the group's first chip lies at most l before it. Every
+  // entry's bounds are tested, and the head pointer picks the results, so
+  // that the pick does not come before the subtractions.
+  logic [13:0]         out_chip;
+  logic [1:0]          head_next;
+  logic [3:0][LANES:0] start_reached;
+  logic [3:0][LANES:0] end_reached;
+  logic [LANES:0]      in_head;
+  logic [LANES:0]      in_next;
+  logic [LANES:0]      past_head;
+  logic [LANES:0]      past_next;
 
   function automatic logic reached(input logic [13:0] difference, input int slot);
     reached = !difference[13] || (slot != 0 && difference >= 14'(-slot));
   endfunction
 
-  for (genvar slot = 0; slot <= LANES; slot++) begin : g_class
-    assign past_head[slot] = head_valid && reached(from_head_end, slot);
-    assign past_next[slot] = next_valid && reached(from_next_end, slot);
-    assign in_head[slot] = head_valid && reached(from_head_start, slot) && !reached(from_head_end, slot);
-    assign in_next[slot] = next_valid && reached(from_next_start, slot) && !in_head[slot];
+  for (genvar entry = 0; entry < 4; entry++) begin : g_bounds
+    logic [13:0] from_start;
+    logic [13:0] from_end;
+
+    assign from_start = out_chip - bound_start_chip[entry];
+    assign from_end = out_chip - bound_end_chip[entry];
+
+    for (genvar slot = 0; slot <= LANES; slot++) begin : g_slot
+      assign start_reached[entry][slot] = reached(from_start, slot);
+      assign end_reached[entry][slot] = reached(from_end, slot);
+    end
   end
 
-  // skip marks of the group's chips, and their position indexes
-  logic [15:0]      read_index;
-  logic [LANES-1:0] marked;
+  assign head_next = head + 2'd1;
+
+  for (genvar slot = 0; slot <= LANES; slot++) begin : g_class
+    assign past_head[slot] = head_valid && end_reached[head][slot];
+    assign past_next[slot] = next_valid && end_reached[head_next][slot];
+    assign in_head[slot] = head_valid && start_reached[head][slot] && !end_reached[head][slot];
+    assign in_next[slot] = next_valid && start_reached[head_next][slot] && !in_head[slot];
+  end
+
+  // skip marks of the group's chips, and their position indexes. The
+  // indexes a few positions on are formed in parallel and picked by the
+  // marks, which arrive late from the mark queue.
+  logic [15:0]            read_index;
+  logic [LANES-1:0]       marked;
   logic [LANES-1:0][15:0] chip_index;
-  logic [15:0]      read_index_next;
+  logic [15:0]            read_index_next;
+  logic [4:0][15:0]       read_ahead;
+
+  for (genvar step = 0; step < 5; step++) begin : g_ahead
+    assign read_ahead[step] = read_index + 16'(step);
+  end
 
   assign marked[0] = mark_first_valid && mark_first_chip == out_chip;
-  assign chip_index[0] = read_index + 16'(marked[0]);
+  assign chip_index[0] = marked[0] ? read_ahead[1] : read_ahead[0];
 
   if (LANES == 2) begin : g_second_mark
-    assign marked[1] = marked[0] ? mark_second_valid && mark_second_chip == out_chip + 14'd1
-                                 : mark_first_valid && mark_first_chip == out_chip + 14'd1;
-    assign chip_index[1] = chip_index[0] + 16'd1 + 16'(marked[1]);
+    logic [13:0] out_chip_second;
+
+    assign out_chip_second = out_chip + 14'd1;
+    assign marked[1] = marked[0] ? mark_second_valid && mark_second_chip == out_chip_second
+                                 : mark_first_valid && mark_first_chip == out_chip_second;
+
+    assign chip_index[1] = &marked ? read_ahead[3] : |marked ? read_ahead[2] : read_ahead[1];
+    assign read_index_next = &marked ? read_ahead[4] : |marked ? read_ahead[3] : read_ahead[2];
+  end else begin : g_one_mark_index
+    assign read_index_next = marked[0] ? read_ahead[2] : read_ahead[1];
   end
 
-  assign read_index_next = chip_index[LANES-1] + 16'd1;
   assign pending_index = chip_index[0];
 
-  // readiness and pilot flags
+  // readiness and pilot flags. A chip is a pilot from the head's pilot
+  // index on. The test is made on read_index for every entry and for the
+  // zero to three steps that the marks can add, and then picked.
   logic [LANES-1:0] slot_ready;
   logic [LANES-1:0] in_pilot;
+  logic [3:0][3:0]  entry_pilot_reached;
+  logic [3:0]       pilot_reached;
+
+  // sign of value + step for a step of 0 to 3: the sum changes sign only
+  // when the carry runs through bits 14 to 2
+  function automatic logic negative_after(input logic [15:0] value, input logic [1:0] step);
+    negative_after = value[15] ^ (&value[14:2] && 3'(value[1:0]) + 3'(step) >= 3'd4);
+  endfunction
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_pilot
+    logic [15:0] pilot_distance;
+
+    assign pilot_distance = read_index - bound_pilot_index[entry];
+
+    for (genvar step = 0; step < 4; step++) begin : g_step
+      assign entry_pilot_reached[entry][step] = !negative_after(pilot_distance, 2'(step));
+    end
+  end
+
+  assign pilot_reached = entry_pilot_reached[head];
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_ready
-    logic signed [15:0] from_pilot;
-
-    assign from_pilot = chip_index[slot] - head_pilot_index;
     assign slot_ready[slot] = (!in_head[slot] || head_released) && (!in_next[slot] || next_released);
-    assign in_pilot[slot] = in_head[slot] && from_pilot >= 0;
+  end
+
+  assign in_pilot[0] = in_head[0] && (marked[0] ? pilot_reached[1] : pilot_reached[0]);
+
+  if (LANES == 2) begin : g_second_pilot
+    assign in_pilot[1] = in_head[1] && (&marked ? pilot_reached[3] : |marked ? pilot_reached[2] : pilot_reached[1]);
   end
 
   logic show;
@@ -165,39 +220,50 @@ module tcr_buffer_unpacker #(
   assign mark_pop_count = show ? marks_shown : 2'd0;
 
   // ramp of the position after the last chip shown of the oldest segment;
-  // a marked chip is two steps after the chip before it
-  logic [31:0] ramp;
-  logic        ramp_loaded;
-  logic [31:0] ramp_base;
-  logic [31:0] step_three;
-  logic [4:0][31:0] head_ramps;
-  logic [2:0][31:0] next_ramps;
+  // a marked chip is two steps after the chip before it. The ramps of up to
+  // four steps on are formed in parallel: head_ramps holds steps 0 to 3 for
+  // the chips shown and head_after steps 1 to 4 for the next base.
+  logic [31:0]      ramp;
+  logic             ramp_loaded;
+  logic [31:0]      ramp_base;
+  logic [31:0]      head_step_two;
+  logic [31:0]      head_step_four;
+  logic [3:0][31:0] head_ramps;
+  logic [3:0][31:0] head_after;
+  logic [1:0][31:0] next_ramps;
+  logic [1:0][31:0] next_after;
 
   assign ramp_base = ramp_loaded ? ramp : head_ramp;
-  assign step_three = head_step + {head_step[30:0], 1'b0};
+  assign head_step_two = {head_step[30:0], 1'b0};
+  assign head_step_four = {head_step[29:0], 2'b0};
   assign head_ramps[0] = ramp_base;
   assign head_ramps[1] = ramp_base + head_step;
-  assign head_ramps[2] = ramp_base + {head_step[30:0], 1'b0};
-  assign head_ramps[3] = ramp_base + step_three;
-  assign head_ramps[4] = ramp_base + {head_step[29:0], 2'b0};
+  assign head_ramps[2] = ramp_base + head_step_two;
+  assign head_ramps[3] = ramp_base + head_step + head_step_two;
+  assign head_after[0] = head_ramps[1];
+  assign head_after[1] = head_ramps[2];
+  assign head_after[2] = head_ramps[3];
+  assign head_after[3] = ramp_base + head_step_four;
   assign next_ramps[0] = next_ramp;
   assign next_ramps[1] = next_ramp + next_step;
-  assign next_ramps[2] = next_ramp + {next_step[30:0], 1'b0};
+  assign next_after[0] = next_ramps[1];
+  assign next_after[1] = next_ramp + {next_step[30:0], 1'b0};
 
-  // steps from the base for each chip of the oldest segment: a first chip
-  // is one step in when its skipped position opened the segment
-  logic [LANES-1:0][2:0] head_steps;
-  logic [LANES-1:0][1:0] next_steps;
+  // steps from the base for each chip: a first chip of the oldest segment is
+  // one step in when its skipped position opened the segment, and the chip
+  // after it one or two steps further. A chip of the next segment is its
+  // first or second position.
+  logic [LANES-1:0][1:0] head_steps;
+  logic [LANES-1:0]      next_steps;
 
-  assign head_steps[0] = ramp_loaded ? 3'(marked[0]) : 3'(chip_index[0][0] ^ head_start_odd);
+  assign head_steps[0] = ramp_loaded ? 2'(marked[0]) : 2'(chip_index[0][0] ^ head_start_odd);
+  assign next_steps[0] = chip_index[0][0] ^ next_start_odd;
 
   if (LANES == 2) begin : g_second_steps
-    assign head_steps[1] = in_head[0] ? head_steps[0] + 3'd1 + 3'(marked[1])
-                                      : 3'(chip_index[1][0] ^ head_start_odd);
-    assign next_steps[1] = 2'(chip_index[1][0] ^ next_start_odd);
+    assign head_steps[1] = in_head[0] ? head_steps[0] + 2'd1 + 2'(marked[1])
+                                      : 2'(chip_index[1][0] ^ head_start_odd);
+    assign next_steps[1] = chip_index[1][0] ^ next_start_odd;
   end
-
-  assign next_steps[0] = 2'(chip_index[0][0] ^ next_start_odd);
 
   logic [LANES-1:0][31:0] slot_ramp;
 
@@ -213,10 +279,10 @@ module tcr_buffer_unpacker #(
     ramp_loaded_next = ramp_loaded;
     if (show) begin
       if (head_done) begin
-        ramp_next = next_ramps[next_steps[LANES-1] + 2'd1];
+        ramp_next = next_after[next_steps[LANES-1]];
         ramp_loaded_next = in_next[LANES-1] && !next_done;
       end else if (in_head[LANES-1]) begin
-        ramp_next = head_ramps[head_steps[LANES-1] + 3'd1];
+        ramp_next = head_after[head_steps[LANES-1]];
         ramp_loaded_next = 1'b1;
       end
     end
@@ -227,16 +293,16 @@ module tcr_buffer_unpacker #(
       out_chip <= '0;
       read_index <= '0;
       ramp_loaded <= 1'b0;
-      queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
+      queue_write_select <= QUEUE_WORDS'(1);
+      queue_read_select <= QUEUE_WORDS'(1);
       queue_level <= '0;
       group_valid <= 1'b0;
     end else if (halt) begin
       out_chip <= '0;
       read_index <= start_index;
       ramp_loaded <= 1'b0;
-      queue_write_pointer <= '0;
-      queue_read_pointer <= '0;
+      queue_write_select <= QUEUE_WORDS'(1);
+      queue_read_select <= QUEUE_WORDS'(1);
       queue_level <= '0;
       group_valid <= 1'b0;
     end else begin
@@ -246,10 +312,10 @@ module tcr_buffer_unpacker #(
       end
       ramp_loaded <= ramp_loaded_next;
       if (queue_write) begin
-        queue_write_pointer <= following(queue_write_pointer);
+        queue_write_select <= following(queue_write_select);
       end
       if (queue_pop) begin
-        queue_read_pointer <= following(queue_read_pointer);
+        queue_read_select <= following(queue_read_select);
       end
       queue_level <= queue_level + 3'(queue_write) - 3'(queue_pop);
       group_valid <= show;

@@ -56,14 +56,27 @@ module tcr_carrier #(
   output logic [15:0]          st_phase
 );
 
-  // positions ahead of the derotator, on the free clock, and a busy bit for
-  // K6 and K7: without it two lone chips after an idle stretch would meet a
-  // stale table value
-  logic [LANES-1:0] position_ahead_1;
-  logic [LANES-1:0] position_ahead_2;
-  logic [LANES-1:0] skip_ahead_1;
-  logic [LANES-1:0] skip_ahead_2;
-  logic [1:0]       table_busy;
+  // positions ahead of the derotator, on the free clock. the third stage
+  // holds the phase nco's steps of w for K5, a skipped position taking a
+  // step of its own. table_busy covers K6 and K7: without it two lone chips
+  // after an idle stretch would meet a stale table value
+  logic [LANES-1:0]      position_ahead_1;
+  logic [LANES-1:0]      position_ahead_2;
+  logic [LANES-1:0]      skip_ahead_1;
+  logic [LANES-1:0]      skip_ahead_2;
+  logic [2:0]            steps_ahead;
+  logic [LANES-1:0][2:0] steps_before_ahead;
+  logic [2:0]            steps_total;
+  logic [LANES-1:0][2:0] steps_before;
+  logic [1:0]            table_busy;
+
+  always_comb begin
+    steps_ahead = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      steps_before_ahead[lane] = steps_ahead + 3'(skip_ahead_2[lane]);
+      steps_ahead = steps_ahead + 3'(position_ahead_2[lane]) + 3'(skip_ahead_2[lane]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,13 +84,46 @@ module tcr_carrier #(
       position_ahead_2 <= '0;
       skip_ahead_1 <= '0;
       skip_ahead_2 <= '0;
+      steps_total <= '0;
+      steps_before <= '0;
       table_busy <= '0;
     end else begin
       position_ahead_1 <= sel_pos;
       position_ahead_2 <= position_ahead_1;
       skip_ahead_1 <= sel_skip;
       skip_ahead_2 <= skip_ahead_1;
-      table_busy <= {table_busy[0], |position_ahead_2};
+      steps_total <= steps_ahead;
+      steps_before <= steps_before_ahead;
+      table_busy <= {table_busy[0], steps_total != '0};
+    end
+  end
+
+  // transport registers. the lanes sit up to 2 mm away, so K1 and the
+  // control logic start from these, and only the position count is decoded
+  // on the way in
+  logic [LANES-1:0]    position_k1;
+  logic [LANES-1:0]    skip_k1;
+  logic [2:0]          count_k1;
+  logic [2:0]          lane_count;
+  logic [16*LANES-1:0] on_i_k1;
+  logic [16*LANES-1:0] on_q_k1;
+
+  always_comb begin
+    lane_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_count = lane_count + 3'(lane_pos[lane]) + 3'(lane_skip[lane]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_k1 <= '0;
+      skip_k1 <= '0;
+      count_k1 <= '0;
+    end else begin
+      position_k1 <= lane_pos;
+      skip_k1 <= lane_skip;
+      count_k1 <= lane_count;
     end
   end
 
@@ -101,9 +147,17 @@ module tcr_carrier #(
   logic measure;
   logic load_frequency;
 
-  assign carrier_busy = (|sel_pos) | (|position_ahead_1) | (|position_ahead_2) | (|table_busy)
-                      | (|lane_pos) | (|position_k2) | (|wr_pos) | measure | blk_valid
+  // a lane shows its chip in the cycle of K7, so table_busy[1] also loads
+  // the transport registers and the far lane flags stay out of the enable
+  assign carrier_busy = (|sel_pos) | (|position_ahead_1) | (|position_ahead_2) | (steps_total != '0)
+                      | (|table_busy) | (|position_k1) | (|position_k2) | (|wr_pos) | measure | blk_valid
                       | load_frequency | frame_busy;
+
+  // transport data
+  always_ff @(posedge carrier_clk) begin
+    on_i_k1 <= lane_on_i;
+    on_q_k1 <= lane_on_q;
+  end
 
   tcr_clock_gate u_gate (
     .clk       (clk),
@@ -120,13 +174,13 @@ module tcr_carrier #(
   tcr_carrier_nco #(
     .LANES (LANES)
   ) u_nco (
-    .clk       (carrier_clk),
-    .rst_n     (rst_n),
-    .position  (position_ahead_2),
-    .skip      (skip_ahead_2),
-    .frequency (frequency),
-    .cos_value (cos_value),
-    .sin_value (sin_value)
+    .clk          (carrier_clk),
+    .rst_n        (rst_n),
+    .steps_total  (steps_total),
+    .steps_before (steps_before),
+    .frequency    (frequency),
+    .cos_value    (cos_value),
+    .sin_value    (sin_value)
   );
 
   // K1 and K2 derotators
@@ -136,8 +190,8 @@ module tcr_carrier #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_derotator
     tcr_carrier_derotator u_derotator (
       .clk       (carrier_clk),
-      .y_i       (lane_on_i[16*lane +: 16]),
-      .y_q       (lane_on_q[16*lane +: 16]),
+      .y_i       (on_i_k1[16*lane +: 16]),
+      .y_q       (on_q_k1[16*lane +: 16]),
       .cos_value (cos_value[15*lane +: 15]),
       .sin_value (sin_value[15*lane +: 15]),
       .z_i       (z_i[16*lane +: 16]),
@@ -147,20 +201,12 @@ module tcr_carrier #(
 
   // K1 index of the next position, skipped ones counted with their marks
   logic [15:0] next_index;
-  logic [2:0]  position_count;
-
-  always_comb begin
-    position_count = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      position_count = position_count + 3'(lane_pos[lane]) + 3'(lane_skip[lane]);
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_index <= '0;
     end else begin
-      next_index <= next_index + 16'(position_count);
+      next_index <= next_index + 16'(count_k1);
     end
   end
 
@@ -188,8 +234,8 @@ module tcr_carrier #(
     .frm_strobe      (frm_strobe),
     .out_q           (out_q),
     .bist_hold       (bist_hold),
-    .position        (lane_pos),
-    .skip            (lane_skip),
+    .position_first  (position_k1[0]),
+    .position_count  (count_k1),
     .next_index      (next_index),
     .cfg_frm_delay   (cfg_frm_delay),
     .cfg_frm_offset  (cfg_frm_offset),
@@ -207,8 +253,8 @@ module tcr_carrier #(
   ) u_pilot (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .position             (lane_pos),
-    .skip                 (lane_skip),
+    .position             (position_k1),
+    .skip                 (skip_k1),
     .bist_hold            (bist_hold),
     .decide               (decide),
     .expected             (expected),
@@ -241,8 +287,8 @@ module tcr_carrier #(
       pilot_k2 <= '0;
       block_done_k2 <= 1'b0;
     end else begin
-      position_k2 <= lane_pos;
-      skip_k2 <= lane_skip;
+      position_k2 <= position_k1;
+      skip_k2 <= skip_k1;
       pass_k2 <= pass;
       seg_start_k2 <= seg_start;
       pilot_k2 <= pilot;
@@ -255,7 +301,7 @@ module tcr_carrier #(
     reference_q_negative_k2 <= reference_q_negative;
     block_start_k2 <= block_start;
     block_first_k2 <= block_first;
-    index_k2 <= next_index + 16'(lane_skip[0]);
+    index_k2 <= next_index + 16'(skip_k1[0]);
   end
 
   // K2 outputs to the buffer
@@ -288,11 +334,11 @@ module tcr_carrier #(
   end
 
   // K2 correlator
-  logic signed [22:0] corr_i;
-  logic signed [22:0] corr_q;
-  logic [21:0]        corr_i_negated;
-  logic [21:0]        corr_q_negated;
-  logic               block_first_k3;
+  logic        negative_i;
+  logic        negative_q;
+  logic [21:0] magnitude_i;
+  logic [21:0] magnitude_q;
+  logic        block_first_k3;
 
   tcr_carrier_correlator #(
     .LANES (LANES)
@@ -304,10 +350,10 @@ module tcr_carrier #(
     .reference_i_negative (reference_i_negative_k2),
     .reference_q_negative (reference_q_negative_k2),
     .block_start          (block_start_k2),
-    .corr_i               (corr_i),
-    .corr_q               (corr_q),
-    .corr_i_negated       (corr_i_negated),
-    .corr_q_negated       (corr_q_negated)
+    .negative_i           (negative_i),
+    .negative_q           (negative_q),
+    .magnitude_i          (magnitude_i),
+    .magnitude_q          (magnitude_q)
   );
 
   always_ff @(posedge carrier_clk or negedge rst_n) begin
@@ -326,11 +372,11 @@ module tcr_carrier #(
   logic [15:0] phase;
 
   tcr_carrier_phase_detector u_detector (
-    .corr_i         (corr_i),
-    .corr_q         (corr_q),
-    .corr_i_negated (corr_i_negated),
-    .corr_q_negated (corr_q_negated),
-    .phase          (phase)
+    .negative_i  (negative_i),
+    .negative_q  (negative_q),
+    .magnitude_i (magnitude_i),
+    .magnitude_q (magnitude_q),
+    .phase       (phase)
   );
 
   always_ff @(posedge carrier_clk or negedge rst_n) begin

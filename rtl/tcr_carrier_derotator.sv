@@ -12,26 +12,23 @@ module tcr_carrier_derotator (
 
   localparam logic signed [17:0] ChipHigh = 18'sd32767;
   localparam logic signed [17:0] ChipLow = -18'sd32767;
+  localparam logic signed [31:0] Round = 32'sd8192;
 
-  // K1 products
-  logic signed [30:0] i_cos;
-  logic signed [30:0] q_sin;
-  logic signed [30:0] q_cos;
-  logic signed [30:0] i_sin;
+  // K1 sums of products with the rounding constant, one carry chain each
+  logic signed [31:0] sum_i;
+  logic signed [31:0] sum_q;
 
   always_ff @(posedge clk) begin
-    i_cos <= y_i * cos_value;
-    q_sin <= y_q * sin_value;
-    q_cos <= y_q * cos_value;
-    i_sin <= y_i * sin_value;
+    sum_i <= 32'(y_i * cos_value) + 32'(y_q * sin_value) + Round;
+    sum_q <= 32'(y_q * cos_value) - 32'(y_i * sin_value) + Round;
   end
 
   // K2 rounding and saturation
   logic signed [17:0] round_i;
   logic signed [17:0] round_q;
 
-  assign round_i = 18'((32'(i_cos) + 32'(q_sin) + 32'sd8192) >>> 14);
-  assign round_q = 18'((32'(q_cos) - 32'(i_sin) + 32'sd8192) >>> 14);
+  assign round_i = sum_i[31:14];
+  assign round_q = sum_q[31:14];
 
   always_comb begin
     if (round_i > ChipHigh) begin

@@ -25,33 +25,54 @@ module tcr_carrier_loop_filter (
   assign integral_step = error >>> cfg_cl_ki;
   assign proportional_step = error >>> cfg_cl_kp;
 
-  // integral, then frequency word from the new integral
+  // integral, and the frequency word from the new integral. the word is
+  // summed for the unsaturated integral and for both of its limits at once,
+  // and the integral's own saturation only picks one of the three
   logic signed [24:0] integral_sum;
+  logic               integral_high;
+  logic               integral_low;
   logic signed [23:0] integral_next;
-  logic signed [24:0] frequency_sum;
+  logic signed [25:0] frequency_sum;
+  logic signed [25:0] frequency_sum_high;
+  logic signed [25:0] frequency_sum_low;
+  logic signed [25:0] frequency_chosen;
   logic signed [23:0] frequency_next;
 
   assign integral_sum = 25'(integral) + 25'(integral_step);
+  assign integral_high = integral_sum > WordHigh;
+  assign integral_low = integral_sum < WordLow;
 
   always_comb begin
-    if (integral_sum > WordHigh) begin
+    if (integral_high) begin
       integral_next = WordHigh[23:0];
-    end else if (integral_sum < WordLow) begin
+    end else if (integral_low) begin
       integral_next = WordLow[23:0];
     end else begin
       integral_next = integral_sum[23:0];
     end
   end
 
-  assign frequency_sum = 25'(integral_next) + 25'(proportional_step);
+  assign frequency_sum = 26'(integral) + 26'(integral_step) + 26'(proportional_step);
+  assign frequency_sum_high = 26'(WordHigh) + 26'(proportional_step);
+  assign frequency_sum_low = 26'(WordLow) + 26'(proportional_step);
 
   always_comb begin
-    if (frequency_sum > WordHigh) begin
+    if (integral_high) begin
+      frequency_chosen = frequency_sum_high;
+    end else if (integral_low) begin
+      frequency_chosen = frequency_sum_low;
+    end else begin
+      frequency_chosen = frequency_sum;
+    end
+  end
+
+  always_comb begin
+    if (frequency_chosen > 26'(WordHigh)) begin
       frequency_next = WordHigh[23:0];
-    end else if (frequency_sum < WordLow) begin
+    end else if (frequency_chosen < 26'(WordLow)) begin
       frequency_next = WordLow[23:0];
     end else begin
-      frequency_next = frequency_sum[23:0];
+      frequency_next = frequency_chosen[23:0];
     end
   end
 

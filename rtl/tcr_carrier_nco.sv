@@ -1,30 +1,18 @@
 module tcr_carrier_nco #(
   parameter int LANES = 2
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                  clk,
+  input  logic                  rst_n,
 
-  input  logic [LANES-1:0]     position,
-  input  logic [LANES-1:0]     skip,
-  input  logic [23:0]          frequency,
+  input  logic [2:0]            steps_total,
+  input  logic [LANES-1:0][2:0] steps_before,
+  input  logic [23:0]           frequency,
 
-  output logic [15*LANES-1:0]  cos_value,
-  output logic [15*LANES-1:0]  sin_value
+  output logic [15*LANES-1:0]   cos_value,
+  output logic [15*LANES-1:0]   sin_value
 );
 
-  // K5 steps of w before each lane's chip, a skipped position taking one
-  logic [2:0]           steps_total;
-  logic [LANES-1:0][2:0] steps_before;
-
-  always_comb begin
-    steps_total = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      steps_before[lane] = steps_total + 3'(skip[lane]);
-      steps_total = steps_total + 3'(position[lane]) + 3'(skip[lane]);
-    end
-  end
-
-  // phase of the next position
+  // K5 phase of the next position
   logic [23:0] phase;
 
   always_ff @(posedge clk or negedge rst_n) begin

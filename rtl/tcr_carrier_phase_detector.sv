@@ -1,24 +1,15 @@
 module tcr_carrier_phase_detector (
-  input  logic signed [22:0] corr_i,
-  input  logic signed [22:0] corr_q,
-  input  logic [21:0]        corr_i_negated,
-  input  logic [21:0]        corr_q_negated,
+  input  logic               negative_i,
+  input  logic               negative_q,
+  input  logic [21:0]        magnitude_i,
+  input  logic [21:0]        magnitude_q,
 
   output logic [15:0]        phase
 );
 
-  // magnitudes come from the negated sums to keep an incrementer off this
-  // stage, and they stay below 2^22, so the normalization runs on 22 bits
-  logic        negative_i;
-  logic        negative_q;
-  logic [21:0] magnitude_i;
-  logic [21:0] magnitude_q;
+  // the magnitudes stay below 2^22, so the normalization runs on 22 bits
   logic        swap;
 
-  assign negative_i = corr_i[22];
-  assign negative_q = corr_q[22];
-  assign magnitude_i = negative_i ? corr_i_negated : corr_i[21:0];
-  assign magnitude_q = negative_q ? corr_q_negated : corr_q[21:0];
   assign swap = magnitude_q > magnitude_i;
 
   // the larger magnitude has the leading one of the two ored together

@@ -127,9 +127,9 @@ module latency_tb;
       if (timing_read < 0 && bench.dut.u_timing.sel_pos[lane]
           && bench.dut.u_window.rd_data[192*lane +: 192] != dut_timing.u_window.rd_data[192*lane +: 192])
         timing_read = longint'(cycle);
-      if (carrier_k1 < 0 && bench.dut.u_carrier.lane_pos[lane]
-          && (bench.dut.u_carrier.lane_on_i[16*lane +: 16] != dut_carrier.u_carrier.lane_on_i[16*lane +: 16]
-              || bench.dut.u_carrier.lane_on_q[16*lane +: 16] != dut_carrier.u_carrier.lane_on_q[16*lane +: 16]))
+      if (carrier_k1 < 0 && bench.dut.u_carrier.position_k1[lane]
+          && (bench.dut.u_carrier.on_i_k1[16*lane +: 16] != dut_carrier.u_carrier.on_i_k1[16*lane +: 16]
+              || bench.dut.u_carrier.on_q_k1[16*lane +: 16] != dut_carrier.u_carrier.on_q_k1[16*lane +: 16]))
         carrier_k1 = longint'(cycle);
     end
     if (timing_select < 0 && (bench.dut.u_timing.rd_sel != dut_timing.u_timing.rd_sel

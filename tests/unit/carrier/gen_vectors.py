@@ -19,8 +19,10 @@ sys.path.insert(0, str(ROOT))
 from model.arith import wrap  # noqa: E402
 from model.tcr_model import ACQUISITION, SEGMENT, STROBE_DECISION_CYCLES, Config, TcrModel  # noqa: E402
 
-# cycles from a position's select registers to the derotator input
-SELECT_TO_K1 = 5
+# cycles from a position's select registers, and from the lane outputs, to
+# the derotator input
+SELECT_TO_K1 = 6
+LANE_TO_K1 = 1
 # derotator input to the buffer outputs, and to the block phase
 K1_TO_WRITE = 2
 K1_TO_BLOCK = 3
@@ -213,16 +215,16 @@ def run_model(scenario):
     for cycle in range(cycles):
         config = configs[cycle]
         ahead = chips[cycle + SELECT_TO_K1] if cycle + SELECT_TO_K1 < cycles else []
-        entering = chips[cycle]
+        arriving = chips[cycle + LANE_TO_K1] if cycle + LANE_TO_K1 < cycles else []
         line = dict(
             cycle=cycle,
             rst_n=1,
             sel_pos=lane_bits(ahead),
             sel_skip=lane_bits(ahead, lambda chip: chip.skip),
-            lane_pos=lane_bits(entering),
-            lane_skip=lane_bits(entering, lambda chip: chip.skip),
-            lane_on_i=lane_values(entering, "on_i"),
-            lane_on_q=lane_values(entering, "on_q"),
+            lane_pos=lane_bits(arriving),
+            lane_skip=lane_bits(arriving, lambda chip: chip.skip),
+            lane_on_i=lane_values(arriving, "on_i"),
+            lane_on_q=lane_values(arriving, "on_q"),
             frm_strobe=int(cycle in scenario.strobes),
             out_q=scenario.out_q[cycle],
             bist_hold=scenario.bist_hold[cycle],
@@ -549,6 +551,43 @@ def test_rules(lanes, seed):
     return scenario
 
 
+def test_restart(lanes, seed):
+    # decisions whose start value lies at the end of the period, so that the
+    # counter wraps in the cycle of the decision, decisions whose remainder
+    # wraps while it is worked out, and a period that a set applied after
+    # t + 2 shortens below the start value
+    config = Config(cl_kp=9, cl_ki=11, pl_len=16, pl_interval=100, pl_seq=random.Random(seed).getrandbits(128))
+    scenario = Scenario(4200, lanes, config, seed)
+    scenario.frequency = 1e-4
+    scenario.traffic(FIRST_CYCLE, 4200)
+    scenario.walk_out_q()
+    period = config.pl_len + config.pl_interval
+
+    def strobe_at_end(cycle, back, marked=False):
+        decision = cycle + STROBE_DECISION_CYCLES
+        m = scenario.mark(decision) if marked else scenario.first_after(decision)
+        scenario.strobe(cycle, m - back)
+
+    strobe_at_end(300, period - 1)
+    strobe_at_end(1000, period - 2)
+    strobe_at_end(1700, period - 1, marked=True)
+    strobe_at_end(2000, period - 3)
+
+    # F a period and a few positions before m, so that the positions that
+    # enter while E is worked out carry the remainder past the period
+    strobe_at_end(600, period + 5)
+    strobe_at_end(1300, period + 20)
+    strobe_at_end(2200, period, marked=True)
+
+    # E is taken with a period of 116 and the counter restarts with 80
+    strobe_at_end(2400, 100)
+    scenario.change(2410, pl_interval=64)
+    strobe_at_end(3100, 78)
+    scenario.change(3110, pl_len=8, pl_interval=100)
+    strobe_at_end(3700, 107)
+    return scenario
+
+
 TESTS = {
     "skip": test_skip,
     "track": test_track,
@@ -558,6 +597,7 @@ TESTS = {
     "bist": test_bist,
     "reset": test_reset,
     "rules": test_rules,
+    "restart": test_restart,
 }
 
 
