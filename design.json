@@ -77,7 +77,8 @@
       "+test=config",
       "+test=resets",
       "+test=bist",
-      "+test=intervals"
+      "+test=intervals",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -38,6 +38,8 @@ module tcr_tb;
   localparam int AFTER_WRITE = 1;
   localparam int NO_WAIT = 2;
   localparam int EARLY_REQUEST = 4;
+  localparam int AFTER_REQUEST = 8;
+  localparam int SCAN_ENTRY = 16;
   localparam int AFTER_RESET = 1;
   localparam int ACK_LIMIT = 64;
   localparam int ARM_RELATIVE = 32'h10000;
@@ -376,6 +378,7 @@ module tcr_tb;
 
   // register port
   event write_done;
+  event request_presented;
   bit early_request = 1'b0;
 
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -398,6 +401,7 @@ module tcr_tb;
       cfg_we = write;
       cfg_addr = address;
       cfg_wdata = data;
+      ->request_presented;
     end
     edges = 0;
     do begin
@@ -488,10 +492,24 @@ module tcr_tb;
     cfg_rst_n = 1'b1;
   endtask
 
+  // scan mode may change only while both resets are asserted
+  task automatic scan_entry();
+    wait (!rst_n && !cfg_rst_n);
+    #(10.0);
+    scan_mode = 1'b1;
+    #(20.0);
+    if (rst_n || cfg_rst_n)
+      fail("a reset ended while scan_mode was high");
+    scan_mode = 1'b0;
+  endtask
+
   initial forever begin
     @(reset_request);
     if ((reset_flags & AFTER_WRITE) != 0) begin
       @(write_done);
+      repeat (reset_offset) @(posedge clk);
+    end else if ((reset_flags & AFTER_REQUEST) != 0) begin
+      @(request_presented);
       repeat (reset_offset) @(posedge clk);
     end
     fork
@@ -499,6 +517,8 @@ module tcr_tb;
         pulse_core(reset_core_ns);
       if (reset_cfg_ns > 0)
         pulse_cfg(reset_cfg_ns, (reset_flags & EARLY_REQUEST) != 0, reset_read_address);
+      if ((reset_flags & SCAN_ENTRY) != 0)
+        scan_entry();
     join
     resets_running--;
   end
@@ -639,7 +659,7 @@ module tcr_tb;
         OP_READ_EITHER: begin
           logic [31:0] mask;
           int choice;
-          mask = {8'h0, d[31:8]};
+          mask = {d[1] ? 8'h80 : 8'h00, d[31:8]};
           register_access(1'b0, a[7:0], 32'h0, read_data);
           choice = (read_data & mask) == (b & mask) ? 0 : (read_data & mask) == (c & mask) ? 1 : -1;
           if (choice < 0 || (d[0] && choice != either_choice))
@@ -670,7 +690,7 @@ module tcr_tb;
           window_length = int'(b);
         end
         OP_RESET: begin
-          if ((d & AFTER_WRITE) == 0)
+          if ((d & (AFTER_WRITE | AFTER_REQUEST)) == 0)
             wait_until(longint'(a), step);
           reset_offset = int'(a);
           reset_core_ns = int'(b);

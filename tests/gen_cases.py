@@ -5,6 +5,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
@@ -62,6 +64,8 @@ READ_CYCLES = 40
 AFTER_WRITE = 1
 NO_WAIT = 2
 EARLY_REQUEST = 4
+AFTER_REQUEST = 8
+SCAN_ENTRY = 16
 AFTER_RESET = 1
 
 # the shortest reset of either pin, in ns, from the clocking reference
@@ -110,8 +114,10 @@ class Case:
         self.op(OP_READ, address, value, mask)
         self.time += READ_CYCLES
 
-    def read_either(self, address, first, second, mask, linked=False):
-        self.op(OP_READ_EITHER, address, first, second, (mask & 0xFFFFFF) << 8 | int(linked))
+    def read_either(self, address, first, second, mask, linked=False, core_reset=False):
+        """A read that gives one of two values under ``mask``, which covers bit 31 with ``core_reset``."""
+        flags = int(linked) | int(core_reset) << 1
+        self.op(OP_READ_EITHER, address, first, second, (mask & 0xFFFFFF) << 8 | flags)
         self.time += READ_CYCLES
 
     def write(self, directory):
@@ -217,6 +223,10 @@ class Resets:
         """A reset ``offset`` clk cycles after the next write is acknowledged."""
         case.op(OP_RESET, offset, RESET_NS if core else 0, RESET_NS if configuration else 0,
                 AFTER_WRITE | NO_WAIT)
+
+    def after_request(self, case, offset):
+        """A core reset ``offset`` clk cycles after the next transfer is presented."""
+        case.op(OP_RESET, offset, RESET_NS, 0, AFTER_REQUEST | NO_WAIT)
 
 
 def write_hex(path, values, digits):
@@ -1033,6 +1043,10 @@ def case_config(registers, resets):
     registers.read_back(case, "pl_len", 100)
     registers.clear_clamped(case)
     registers.expect_flags(case, 0, registers.CLAMPED)
+
+    # a read leaves the register as it was
+    registers.read_back(case, "pl_interval", new_interval)
+    registers.read_back(case, "pl_interval", new_interval)
     finish_case(case, model, start, len(port), registers, st_offgrid=1, st_ongrid=0)
 
     # a shadow write that is never committed, then a core reset: the core
@@ -1051,6 +1065,22 @@ def case_config(registers, resets):
     case.stream(start, after_port)
     case.expect(chip_records(after_model.outputs), after_model.required(len(after_port)))
     finish_case(case, after_model, start, len(after_port), registers, drain=600)
+
+    # values above their range, committed twice in a row: the second commit
+    # waits for the first transfer, and the core reloads the clamped copy
+    registers.configure(case, tcr_model.Config(tl_t_nom=0x3FFFFF, pl_interval=0xFFF),
+                        names=["tl_t_nom", "pl_interval"])
+    registers.commit(case)
+    registers.commit(case)
+    case.wait(case.time + 30)
+    registers.expect_flags(case, registers.CLAMPED, registers.CLAMPED | registers.COMMIT_PENDING)
+    resets.core(case, case.time + 20)
+    case.wait(case.time + 30)
+    registers.expect_status(case, st_t=tcr_model.T_MAX)
+    registers.read_back(case, "tl_t_nom", 0x3FFFFF)
+    registers.read_back(case, "pl_interval", 0xFFF)
+    registers.clear_clamped(case)
+    registers.expect_flags(case, 0)
     return case
 
 
@@ -1194,6 +1224,200 @@ def case_resets(registers, resets):
         case.wait(case.time + 30)
         registers.expect_status(case, st_t=reset_values.tl_t_nom, st_freq=reset_values.cl_f_init)
         registers.expect_flags(case, 0)
+
+    # a core reset in each cycle of a status read: the read gives the field
+    # sampled before the reset, or CORE_RESET alone
+    t_address = registers.STATUS_FIELDS["st_t"][0]
+    for offset in range(0, 32):
+        resets.after_request(case, offset)
+        case.read_either(t_address, reset_values.tl_t_nom, registers.CORE_RESET, (1 << 22) - 1, core_reset=True)
+        case.op(OP_SETTLE)
+        case.time += 14
+        case.wait(case.time + 30)
+    registers.expect_flags(case, 0)
+
+    # scan mode entered and left while both resets are held, then traffic
+    fourth = stimulus.generate(500, samples_per_chip=2.0, frequency=-1e-5, phase=2.1, esn0_db=12, seed=26)
+    fourth_port = fourth.port()
+    fourth_model = BenchModel(reset_values).simulate(fourth_port)
+    case.stream(0, fourth_port)
+    case.program[-1] = (OP_STREAM, 0, case.program[-1][2], case.program[-1][3], AFTER_RESET)
+    resets.both(case, case.time + 20, SCAN_ENTRY)
+    case.expect(chip_records(fourth_model.outputs), fourth_model.required(len(fourth_port)))
+    case.wait(case.time + len(fourth_port) + 200)
+    case.op(OP_DRAIN, 600)
+    registers.expect_flags(case, 0)
+    registers.expect_status(case, **fourth_model.status())
+    return case
+
+
+def ahead_strobe_chip(config, port, grid, frm_delay, latency, label, begin=400):
+    """A chip to strobe on in acquisition, and F, so that F is the block start
+    one or two positions before the earliest decision chip m."""
+    period = config.pl_len + config.pl_interval
+    model = BenchModel(config).simulate(port[:begin + 4 * period], extra=0)
+    for chip in range(begin, begin + 2 * period, 2):
+        try:
+            low, _ = strobe_plan(model, chip, frm_delay, latency)
+        except (ValueError, IndexError):
+            continue
+        m_low = model.decision_chip(low)
+        if m_low is None:
+            continue
+        ahead = (m_low - grid) % period
+        if 1 <= ahead <= 2:
+            return chip, m_low - ahead - chip
+    raise ValueError(f"{label}: no chip puts a block start just before the first decision")
+
+
+def detector_indices(x, y):
+    """(iu, iv) of the arctangent table for a correlation."""
+    u = max(abs(x), abs(y))
+    v = min(abs(x), abs(y))
+    if u == 0:
+        return 0, 0
+    shift = 24 - u.bit_length()
+    return ((u << shift) >> 18) & 31, ((v << shift) >> 18) & 63
+
+
+def correlator_indices(model):
+    """Table indices that the running correlation sums address, one sum per K1 cycle."""
+    sums = {}
+    corr_i = corr_q = 0
+    for position in model.positions:
+        if position.counter is None or position.counter >= model.pilot_len:
+            continue
+        if position.counter == 0:
+            corr_i = corr_q = 0
+        ref_i, ref_q = tcr_model.pilot_reference(model.config.pl_seq, position.counter)
+        corr_i += position.z_i * ref_i + position.z_q * ref_q
+        corr_q += position.z_q * ref_i - position.z_i * ref_q
+        sums[position.k1_cycle] = (corr_i, corr_q)
+    return {detector_indices(x, y) for x, y in sums.values()}
+
+
+def ahead_strobe(layout, pattern, seed, label, begin=200):
+    """A short stream whose input pauses in a repeated pattern, and a start
+    strobe whose F lies just ahead of the decision."""
+    stim = stimulus.generate(900, samples_per_chip=2.0, frequency=1e-5, phase=0.4, esn0_db=12,
+                             pl_len=layout["pl_len"], pl_interval=layout["pl_interval"], pl_seq=layout["pl_seq"],
+                             first_block=40, valid_pattern=pattern, seed=seed)
+    port = stim.port()
+    base = tcr_model.Config(**layout)
+    probe = BenchModel(base).simulate(port[:600], extra=0)
+    grid = block_position(probe, stim, 0)
+    chip, offset = ahead_strobe_chip(base, port, grid, layout["frm_delay"], PASS_LATENCY, label, begin=begin)
+    config = tcr_model.Config(frm_offset=offset, **layout)
+    plan = StrobePlan(chip, PASS_LATENCY)
+    model, records, _ = plan_strobes(config, port, [plan], label)
+    if [s.outcome for s in model.strobes] != ["start"]:
+        raise ValueError(f"{label}: the strobe on chip {chip} does not start the counter")
+    pilot_sanity(model, stim, label)
+    return config, port, plan, model, records
+
+
+def square_port(cycles, pattern_i, pattern_q):
+    """A port that repeats one pattern of samples on each rail, valid in every cycle."""
+    port = []
+    for cycle in range(cycles):
+        first = 4 * cycle
+        port.append((1, tuple(pattern_i[(first + k) % len(pattern_i)] for k in range(4)),
+                     tuple(pattern_q[(first + k) % len(pattern_q)] for k in range(4))))
+    return port
+
+
+def case_limits(registers, resets):
+    case = Case("limits")
+    cycles = 14000
+    pl_len = 64
+    pl_interval = 64
+    stim = stimulus.generate(cycles, samples_per_chip=2.0, frequency=1e-5, phase=0.7, esn0_db=12,
+                             pl_len=pl_len, pl_interval=pl_interval, first_block=40, seed=24)
+
+    # an input pause once the ring has wrapped, with every chip passing
+    # straight through in acquisition, lets the reads catch up with the writes
+    port = with_gap(stim.port(), 4200, 16)
+
+    # the reference is not the transmitted sequence, so the running sums wander
+    # over every angle of the octant and every magnitude, and with both carrier
+    # gains at 0 the frequency word reaches both of its limits
+    reference = int.from_bytes(np.random.default_rng(25).bytes(16), "little")
+    frm_delay = 3
+    layout = {"pl_seq": reference, "pl_len": pl_len, "pl_interval": pl_interval, "cl_kp": 0, "cl_ki": 0,
+              "frm_delay": frm_delay}
+    base = tcr_model.Config(**layout)
+    probe = BenchModel(base).simulate(port[:1000], extra=0)
+    grid = block_position(probe, stim, 0)
+
+    # F lies ahead of the positions that enter the derotator in the first
+    # cycles after the strobe, so the count from them to m passes through
+    # 2^16, unless the output latency exceeds its lower bound by more than 16
+    # cycles
+    chip, offset = ahead_strobe_chip(base, port, grid, frm_delay, PASS_LATENCY, "limits", begin=8600)
+    config = tcr_model.Config(frm_offset=offset, **layout)
+    model, low, high = single_strobe_model(config, port, chip, offset, frm_delay, PASS_LATENCY, "limits")
+    pilot_sanity(model, stim, "limits")
+    if [s.outcome for s in model.strobes] != ["start"]:
+        raise ValueError("limits: the strobe does not start the counter")
+
+    limit = (1 << 23) - 1
+    words = [b.frequency for b in model.blocks if b.frequency is not None]
+    if limit not in words or -limit not in words:
+        raise ValueError("limits: the frequency word does not reach both limits")
+    reachable = {(iu, iv) for iu in range(32) for iv in range(64) if iv <= iu + 32}
+    addressed = correlator_indices(model) & reachable
+    if len(addressed) < 0.85 * len(reachable):
+        raise ValueError(f"limits: the sums address only {len(addressed)} of {len(reachable)} table entries")
+
+    start_case(case, config, registers)
+    start = case.time + 40
+    case.wait(start - 20)
+    case.stream(start, port)
+    case.expect(chip_records(model.outputs), model.required(len(port)))
+    case.op(OP_ARM, chip, start + low, start + high, frm_delay)
+    finish_case(case, model, start, len(port), registers, drain=600)
+    case.notes.append(f"strobe range {low} to {high}, {len(addressed)} of {len(reachable)} table entries addressed")
+
+    # again a start strobe with F ahead, after a core reset, on an input that
+    # pauses every fifth cycle so that the positions entering during the
+    # decision vary from cycle to cycle, and with a period that does not
+    # divide 2^16
+    short = dict(layout, pl_seq=stim.pl_seq, pl_interval=65, cl_kp=11, cl_ki=13)
+    paused, paused_port, plan, paused_model, records = ahead_strobe(short, (1, 1, 1, 1, 0), 27, "limits")
+    registers.configure(case, paused)
+    registers.commit(case, at_strobe=False)
+    resets.core(case, case.time + 20)
+    start = case.time + 60
+    case.wait(start - 20)
+    case.stream(start, paused_port)
+    case.expect(records, paused_model.required(len(paused_port)))
+    arm(case, start, plan, frm_delay)
+    finish_case(case, paused_model, start, len(paused_port), registers, drain=600)
+
+    # a full-scale square wave after a core reset, with the proportional
+    # timing gain alone: the Farrow lanes overshoot, the Gardner error
+    # saturates both ways and T reaches both of its limits
+    top = 2047
+    bottom = -2048
+    square = square_port(300, [top, top, bottom, bottom, top, bottom, top, bottom],
+                         [bottom, bottom, top, top, bottom, bottom, top, top])
+    steep = tcr_model.Config(tl_kp=0, tl_ki=31)
+    model = BenchModel(steep).simulate(square)
+    errors = [c.error for c in model.cycles]
+    intervals = [c.interval for c in model.cycles]
+    error_limit = (1 << 19) - 1
+    if (error_limit not in errors or -error_limit not in errors or tcr_model.T_MIN not in intervals
+            or tcr_model.T_MAX not in intervals):
+        raise ValueError("limits: the square wave does not take the error and T to their limits")
+
+    registers.configure(case, steep)
+    registers.commit(case, at_strobe=False)
+    resets.core(case, case.time + 20)
+    start = case.time + 60
+    case.wait(start - 20)
+    case.stream(start, square)
+    case.expect(chip_records(model.outputs), model.required(len(square)))
+    finish_case(case, model, start, len(square), registers, drain=600)
     return case
 
 
@@ -1205,6 +1429,7 @@ BUILDERS = {
     "resets": lambda r, s, b: case_resets(r, s),
     "bist": lambda r, s, b: case_bist(r, b),
     "intervals": lambda r, s, b: case_intervals(r, s),
+    "limits": lambda r, s, b: case_limits(r, s),
     "latency": lambda r, s, b: case_latency(r),
 }
 
