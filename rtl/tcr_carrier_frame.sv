@@ -69,10 +69,11 @@ module tcr_carrier_frame #(
 
   // out_q history, one increment of 0 to 6 positions per cycle
   logic [15:0]                  q_last;
-  logic [1:0]                   pairs_advanced;
-  logic [HistoryDepth-1:0][1:0] history;
+  logic [2:0]                   advanced;
+  logic [HistoryDepth-1:0][2:0] history;
 
-  assign pairs_advanced = 2'((out_q - q_last) >> 1);
+  // the increment is kept whole, since a skipped position makes it odd
+  assign advanced = 3'(out_q - q_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,13 +81,13 @@ module tcr_carrier_frame #(
       history <= '0;
     end else begin
       q_last <= out_q;
-      history <= {history[HistoryDepth-2:0], pairs_advanced};
+      history <= {history[HistoryDepth-2:0], advanced};
     end
   end
 
-  // step 1: pairs advanced in the last FRM_DELAY cycles, in groups
-  logic [Groups-1:0][4:0] group_sum_next;
-  logic [Groups-1:0][4:0] group_sum;
+  // step 1: positions advanced in the last FRM_DELAY cycles, in groups
+  logic [Groups-1:0][5:0] group_sum_next;
+  logic [Groups-1:0][5:0] group_sum;
   logic [15:0]            q_strobe;
 
   always_comb begin
@@ -94,7 +95,7 @@ module tcr_carrier_frame #(
       group_sum_next[group] = '0;
       for (int entry = 0; entry < GroupSize; entry++) begin
         if (group * GroupSize + entry < int'(cfg_frm_delay)) begin
-          group_sum_next[group] = group_sum_next[group] + 5'(history[group * GroupSize + entry]);
+          group_sum_next[group] = group_sum_next[group] + 6'(history[group * GroupSize + entry]);
         end
       end
     end
@@ -107,22 +108,22 @@ module tcr_carrier_frame #(
     end
   end
 
-  // step 2: the pairs in total, Q plus FRM_OFFSET, and the period
-  logic [8:0]  pairs_total;
-  logic [8:0]  pairs_back;
+  // step 2: the positions in total, Q plus FRM_OFFSET, and the period
+  logic [8:0]  positions_total;
+  logic [8:0]  positions_back;
   logic [15:0] offset_start;
   logic [12:0] period;
 
   always_comb begin
-    pairs_total = '0;
+    positions_total = '0;
     for (int group = 0; group < Groups; group++) begin
-      pairs_total = pairs_total + 9'(group_sum[group]);
+      positions_total = positions_total + 9'(group_sum[group]);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (step == 5'd2) begin
-      pairs_back <= pairs_total;
+      positions_back <= positions_total;
       offset_start <= q_strobe + cfg_frm_offset;
       period <= 13'(cfg_pl_len) + 13'(cfg_pl_interval);
     end
@@ -133,7 +134,7 @@ module tcr_carrier_frame #(
 
   always_ff @(posedge gated_clk) begin
     if (step == 5'd3) begin
-      frame_start <= offset_start - {6'd0, pairs_back, 1'b0};
+      frame_start <= offset_start - {7'd0, positions_back};
     end
   end
 
