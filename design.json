@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=bist",
       "+test=intervals",
-      "+test=limits"
+      "+test=limits",
+      "+test=skipped"
     ]
   },
   "spec": "doc/specification.rst",

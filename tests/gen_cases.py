@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import itertools
 import sys
+from bisect import bisect_left
 from collections import Counter
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -92,11 +95,15 @@ class Case:
         self.time = time
         self.op(OP_WAIT, time)
 
-    def stream(self, start, port):
-        """Drives ``port`` from bench cycle ``start``; model cycle c is bench cycle start + c."""
-        first = len(self.samples)
-        for valid, samples_i, samples_q in port:
-            self.samples.append(sample_line(valid, samples_i, samples_q))
+    def stream(self, start, port, first=None):
+        """Drives ``port`` from bench cycle ``start``; model cycle c is bench cycle start + c.
+
+        ``first`` names the line of an earlier stream of the same port, which is then driven again.
+        """
+        if first is None:
+            first = len(self.samples)
+            for valid, samples_i, samples_q in port:
+                self.samples.append(sample_line(valid, samples_i, samples_q))
         self.op(OP_STREAM, start, first, len(port))
         return first
 
@@ -289,26 +296,28 @@ class BenchModel(tcr_model.TcrModel):
                 return position.index
         return None
 
-    def output_cycles(self, number, latency):
-        """Earliest and latest cycle in which output ``number`` (its ring order) can be shown.
+    def output_cycles(self, number, latency, base=0):
+        """Earliest and latest cycle in which output ``number`` can be shown,
+        for a ring filled from output ``base`` on.
 
         A chip leaves once released, once its four-chip word is complete, and
         no sooner than one pair per cycle after the chips before it.
         """
         low = high = None
-        start = number - number % 2
-        for pair in range(0, start + 2, 2):
+        start = number - (number - base) % 2
+        for pair in range(base, start + 2, 2):
             last = pair + 1
-            word_last = min((pair | 3), len(self.outputs) - 1)
+            word_last = min(base + ((pair - base) | 3), len(self.outputs) - 1)
             ready = max(self.release_cycles[last], self.position(self.outputs[word_last].index).k1_cycle)
             low = ready + latency[0] if low is None else max(ready + latency[0], low + 1)
             high = ready + latency[1] if high is None else max(ready + latency[1], high + 1)
         return low, high
 
     def number_of(self, index):
-        for output in self.outputs:
+        """Place of chip ``index`` in the output list, and its ring address."""
+        for number, output in enumerate(self.outputs):
             if output.index == index:
-                return output.address
+                return number, output.address
         raise ValueError(f"chip {index} is not output")
 
     def required(self, before_cycle):
@@ -332,10 +341,10 @@ def block_position(model, stim, after):
 
 def strobe_plan(model, chip, frm_delay, latency):
     """Cycle range of a strobe raised frm_delay cycles after ``chip`` is shown in slot 0."""
-    number = model.number_of(chip)
-    if number % 2:
+    number, address = model.number_of(chip)
+    if address % 2:
         raise ValueError(f"chip {chip} leaves in slot 1")
-    low, high = model.output_cycles(number, latency)
+    low, high = model.output_cycles(number, latency, base=number - address)
     return low + frm_delay, high + frm_delay
 
 
@@ -439,7 +448,7 @@ def case_workload(registers):
     return case
 
 
-def case_slip(registers):
+def case_slip(registers, resets):
     case = Case("slip")
     cycles = 4000
     ratio = 1.99
@@ -471,6 +480,163 @@ def case_slip(registers):
     finish_case(case, model, start, len(port), registers)
     case.notes.append(f"{model.st_slips} slips, {after_skip} pilot chips after the first slip, "
                       f"at most {model.mark_peak} marks held")
+
+    # start strobes decided on a chip with a skip mark, each after a core reset
+    plans, marks = marked_strobes(registers, resets, case)
+    case.notes.append("marked decisions at " + ", ".join(f"{p.low} + {d}" for p, d in plans)
+                      + f", at most {marks} marks held")
+    return case
+
+
+def next_positions(model):
+    """The carrier's next position index at the start of each cycle, skipped positions counted."""
+    entries = sorted([(p.k1_cycle, p.index) for p in model.positions]
+                     + [(s.k1_cycle, s.index) for s in model.skipped if s.index is not None])
+    cycles = [cycle for cycle, _ in entries]
+    highest = list(itertools.accumulate((index for _, index in entries), max))
+
+    def next_index(cycle):
+        count = bisect_left(cycles, cycle)
+        return highest[count - 1] + 1 if count else 0
+
+    return next_index
+
+
+def marked_decision(model, next_index, strobe_cycle, first_position):
+    """True if a strobe in ``strobe_cycle`` is decided on a chip with a skip mark
+    while F lies up to 128 positions ahead of the position that enters four
+    cycles after the strobe, and m - F has bit 2 clear."""
+    m = model.decision_chip(strobe_cycle)
+    if m is None or not model.position(m).skip:
+        return False
+    ahead = first_position - next_index(strobe_cycle + 4)
+    count = m - first_position
+    return 1 <= ahead <= 128 and count >= 0 and not count & 4
+
+
+SLIP_RATIO = 1.9
+SLIP_DELAY = 3
+
+
+def slip_stream():
+    """A short input at 1.9 samples per chip, which slips every ten cycles or so once
+    the lag has grown, the model without a strobe, and the transmitted grid."""
+    pl_len = 16
+    pl_interval = 110
+    stim = stimulus.generate(500, samples_per_chip=SLIP_RATIO, frequency=1e-5, phase=0.9, esn0_db=12,
+                             pl_len=pl_len, pl_interval=pl_interval, first_block=38, seed=31)
+    base = tcr_model.Config(pl_seq=stim.pl_seq, pl_len=pl_len, pl_interval=pl_interval,
+                            tl_t_nom=round(SLIP_RATIO * 2**20), frm_delay=SLIP_DELAY)
+    plain = BenchModel(base).simulate(stim.port())
+    return stim, base, plain, block_position(plain, stim, 0)
+
+
+def slip_strobe(base, port, stim, chip, first_position, label):
+    config = replace(base, frm_offset=first_position - chip)
+    plan = StrobePlan(chip, PASS_LATENCY)
+    model, records, _ = plan_strobes(config, port, [plan], label)
+    if [s.outcome for s in model.strobes] != ["start"] or model.lost_marks:
+        raise ValueError(f"{label}: the strobe on chip {chip} does not start the counter, or marks are lost")
+    if not any(s.released for s in model.segments):
+        raise ValueError(f"{label}: no segment is released after the strobe on chip {chip}")
+    pilot_sanity(model, stim, label)
+    return config, plan, model, records
+
+
+def marked_strobes(registers, resets, case):
+    """Phases in which the decision chip carries a skip mark and F lies just
+    ahead of the positions that enter during the decision.
+
+    The count from those positions to m then passes through 2^16, and m - F
+    is the short count itself, one more than without the mark. The counts
+    used have bit 2 clear, since a count with bit 2 set would hide that bit
+    stuck. The strobe has landed 6 or 7 cycles after the first cycle of its
+    range in this bench's runs, and the phases put the marked decision 3 to
+    10 cycles after it, one phase each, so that one still meets it if the
+    output latency moves by a few cycles. No skipped position is shown
+    during the strobe delay here, because the run skipped covers that.
+    """
+    stim, base, plain, grid = slip_stream()
+    port = stim.port()
+    period = base.pl_len + base.pl_interval
+    next_index = next_positions(plain)
+
+    # one chip to strobe on for each cycle of the range, F on the transmitted grid
+    choices = {}
+    for chip in range(plain.positions[-1].index):
+        try:
+            low, _ = strobe_plan(plain, chip, SLIP_DELAY, PASS_LATENCY)
+        except (ValueError, IndexError):
+            continue
+        m_low = plain.decision_chip(low)
+        if m_low is None:
+            continue
+        if any(plain.position(index) is None for index in range(chip, chip + 2 * SLIP_DELAY + 4)):
+            continue
+        first_position = m_low - (m_low - grid) % period
+        for delay in range(3, 11):
+            if delay not in choices and marked_decision(plain, next_index, low + delay, first_position):
+                choices[delay] = (chip, first_position)
+    if len(choices) < 8:
+        raise ValueError(f"slip: marked decisions only {sorted(choices)} cycles into the range")
+
+    plans = []
+    first = None
+    marks = 0
+    for delay, (chip, first_position) in sorted(choices.items()):
+        config, plan, model, records = slip_strobe(base, port, stim, chip, first_position, "slip")
+        if not marked_decision(model, next_index, plan.low + delay, first_position):
+            raise ValueError(f"slip: the strobe on chip {chip} is not decided on a marked chip")
+        marks = max(marks, model.mark_peak)
+
+        registers.configure(case, config, names=None if first is None else ["frm_offset"])
+        registers.commit(case, at_strobe=False)
+        resets.core(case, case.time + 20)
+        start = case.time + 60
+        case.wait(start - 20)
+        first = case.stream(start, port, first)
+        case.expect(records, model.required(len(port)))
+        arm(case, start, plan, SLIP_DELAY)
+        finish_case(case, model, start, len(port), registers, drain=600)
+        plans.append((plan, delay))
+    return plans, marks
+
+
+def case_skipped(registers):
+    """A start strobe on a chip just ahead of a skipped position, so that a
+    pair shown during the strobe delay follows the skipped position."""
+    case = Case("skipped")
+    stim, base, plain, grid = slip_stream()
+    port = stim.port()
+    period = base.pl_len + base.pl_interval
+    found = None
+    for chip in range(plain.positions[-1].index):
+        if plain.position(chip) is None or plain.position(chip + 1) and plain.position(chip + 2):
+            continue
+        try:
+            low, _ = strobe_plan(plain, chip, SLIP_DELAY, PASS_LATENCY)
+        except (ValueError, IndexError):
+            continue
+        m_low = plain.decision_chip(low)
+        if m_low is None:
+            continue
+        try:
+            found = slip_strobe(base, port, stim, chip, m_low - (m_low - grid) % period, "skipped")
+        except ValueError:
+            continue
+        break
+    if found is None:
+        raise ValueError("skipped: no strobe on a chip ahead of a skipped position")
+    config, plan, model, records = found
+
+    start_case(case, config, registers)
+    start = case.time + 40
+    case.wait(start - 20)
+    case.stream(start, port)
+    case.expect(records, model.required(len(port)))
+    arm(case, start, plan, SLIP_DELAY)
+    finish_case(case, model, start, len(port), registers, drain=600)
+    case.notes.append(f"strobe on chip {plan.chip}, range {plan.low} to {plan.high}")
     return case
 
 
@@ -696,11 +862,35 @@ def case_bist(registers, bist):
     leave = enter + bist.duration()
     strobes = strobe_list(plans, config, [plans[0].middle])
     held = BenchModel(config, bist=[(enter, leave)]).simulate(port, strobes=strobes)
+
+    # a start strobe on a chip of the emptied ring, named on the transmitted
+    # grid, so that the index that the buffer takes up after BIST sets F
+    status_read = leave + 200
+    again = None
+    for output in held.outputs:
+        if (held.position(output.index).k1_cycle > status_read + 2 * READ_CYCLES and output.address % 2 == 0
+                and (output.index + offset - grid) % period == 0):
+            again = StrobePlan(output.index, PASS_LATENCY)
+            break
+    if again is None:
+        raise ValueError("bist: no chip after BIST names a block start")
+    plans.append(again)
+    model, _, _ = plan_strobes(config, port, plans, "bist", options=lambda times: {"bist": [(enter, leave)]})
+    outcomes = [s.outcome for s in model.strobes]
+    if outcomes != ["start", "start"]:
+        raise ValueError(f"bist: strobes {outcomes}")
+    if again.low < status_read + READ_CYCLES:
+        raise ValueError("bist: the strobe after BIST may come before the state is read")
+    pilot_sanity(model, stim, "bist")
+
+    strobes = strobe_list(plans, config, [p.middle for p in plans])
+    held = BenchModel(config, bist=[(enter, leave)]).simulate(port, strobes=strobes)
     resumed = [o for o in held.outputs if held.position(o.index).k1_cycle > leave]
     for first_shift, last_shift in ((-2, 0), (6, 6), (0, 8)):
         other = BenchModel(config, bist=[(enter + first_shift, leave + last_shift)]).simulate(port, strobes=strobes)
-        late = [output_key(o) for o in other.outputs if other.position(o.index).k1_cycle > leave + 10]
-        mine = [output_key(o) for o in resumed if held.position(o.index).k1_cycle > leave + 10]
+        late = [(output_key(o), o.address % 2) for o in other.outputs
+                if other.position(o.index).k1_cycle > leave + 10]
+        mine = [(output_key(o), o.address % 2) for o in resumed if held.position(o.index).k1_cycle > leave + 10]
         if late != mine:
             raise ValueError("bist: the chips after BIST depend on the cycles in which it runs")
     before = [o for o in held.outputs if held.release_cycles[held.outputs.index(o)] < enter]
@@ -715,10 +905,12 @@ def case_bist(registers, bist):
     arm(case, start, plans[0], frm_delay)
     bist.run(case, start + enter)
     case.expect(chip_records(resumed), len(resumed) - 3, flags=RESYNC, window=search)
-    case.wait(start + leave + 200)
+    arm(case, start, again, frm_delay)
+    case.wait(start + status_read)
     registers.expect_status(case, st_state=tcr_model.ACQUISITION)
     finish_case(case, held, start, len(port), registers)
-    case.notes.append(f"BIST from model cycle {enter} to {leave}")
+    case.notes.append(f"BIST from model cycle {enter} to {leave}, strobe ranges "
+                      + ", ".join(f"{p.low} to {p.high}" for p in plans))
     return case
 
 
@@ -1423,7 +1615,7 @@ def case_limits(registers, resets):
 
 BUILDERS = {
     "workload": lambda r, s, b: case_workload(r),
-    "slip": lambda r, s, b: case_slip(r),
+    "slip": lambda r, s, b: case_slip(r, s),
     "strobes": lambda r, s, b: case_strobes(r),
     "config": lambda r, s, b: case_config(r, s),
     "resets": lambda r, s, b: case_resets(r, s),
@@ -1431,6 +1623,7 @@ BUILDERS = {
     "intervals": lambda r, s, b: case_intervals(r, s),
     "limits": lambda r, s, b: case_limits(r, s),
     "latency": lambda r, s, b: case_latency(r),
+    "skipped": lambda r, s, b: case_skipped(r),
 }
 
 
