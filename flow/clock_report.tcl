@@ -5,9 +5,11 @@ proc clock_arrivals {pins} {
   return $values
 }
 
+# flops only: a clock gate on a port path stands ahead of its branch and is early by design
 proc clock_pins_of {registers clock} {
   set pins {}
   foreach pin [get_pins -quiet -of_objects $registers -filter "is_clock"] {
+    if {[get_pins -quiet [get_full_name [get_property $pin instance]]/GCLK] ne ""} continue
     if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} { lappend pins $pin }
   }
   return $pins

@@ -22,6 +22,9 @@ export CORNERS = slow fast
 export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
 export TARGET_UTILIZATION = 0.62
 export ASPECT_RATIO = 1.4
+# outline fixed at RTL freeze: core 2508.48 x 1791.72 um, from 1.5894 mm2 of cells and 1.2008 mm2 of SRAM at 62%
+export FROZEN_SITES = 5226
+export FROZEN_ROWS = 474
 # the sram stacks stand at the east and west edges, which carry no pins, so the side margins are two sites wide
 # and leave no detour for routes around the stacks
 export CORE_MARGIN_X = 0.96
@@ -80,6 +83,11 @@ export FUNC_SDC = $(project_dir)/constraints/tcr_func.sdc
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# setup margin of every repair after the tree, for the sign-off's own extraction
+export SETUP_SLACK_MARGIN = 0.05
+# slew and capacitance margins of every repair, since routed wires load the drivers more than the estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SRAM_CLOCK_ADVANCE = 0.3
 
 # routing layers

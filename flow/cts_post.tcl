@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] sram_clock.tcl]
 
 # setup and hold at both corners, with hold margin at the srams' inputs
 estimate_parasitics -placement
-repair_timing -setup -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement

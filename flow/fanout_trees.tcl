@@ -69,7 +69,7 @@ proc build_tree {root nodes fanout name} {
       set x [expr {round([tcl::mathop::+ {*}[lmap node $group { lindex $node 0 }]] / double([llength $group]))}]
       set y [expr {round([tcl::mathop::+ {*}[lmap node $group { lindex $node 1 }]] / double([llength $group]))}]
       set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$count]
-      set net [odb::dbNet_create $block ${name}_tree_${level}_$count]
+      set net [odb::dbNet_create $block ${name}_fanout_${level}_$count]
       incr count
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -106,7 +106,7 @@ proc rebuild_net {root fanout name} {
     set net $root
     if {$parity} {
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] ${name}_tree_inverted]
-      set net [odb::dbNet_create $block ${name}_tree_inverted]
+      set net [odb::dbNet_create $block ${name}_fanout_inverted]
       set driver [lindex [lmap pin [$root getITerms] { expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]} }] 0]
       lassign {0 0} x y
       if {$driver ne ""} { lassign [pin_location $driver] x y }

@@ -30,8 +30,15 @@ set utilization $::env(TARGET_UTILIZATION)
 set aspect $::env(ASPECT_RATIO)
 set core_area [expr {($cell_area + $sram_area) / $utilization}]
 set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+set sites [expr {round($rows * $row_height * $aspect / $site_width)}]
+
+# the outline fixed at RTL freeze, in sites and rows
+if {[info exists ::env(FROZEN_SITES)] && $::env(FROZEN_SITES) ne ""} {
+  set sites $::env(FROZEN_SITES)
+  set rows $::env(FROZEN_ROWS)
+  set source "$source, outline fixed at $sites sites and $rows rows"
+}
 set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height * $aspect / $site_width)}]
 set core_width [expr {$sites * $site_width}]
 
 puts "outline: cell area [format %.4f [expr {$cell_area / 1e6}]] mm2 ($source), SRAM area [format %.4f [expr {$sram_area / 1e6}]] mm2"

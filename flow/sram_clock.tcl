@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# the read data leaves an sram about 6.8 ns after its clock at the slow corner, so each sram takes its clock from
-# a point of the tree that is earlier than its read registers by the advance, through a buffer of its own beside
-# the macro
+# The read data leaves an sram about 6.8 ns after its clock at the slow corner, so each sram takes its clock
+# through a buffer of its own beside the macro, from the branch of the tree that clocks its own read registers,
+# as many levels up as make it earlier than those registers by the advance. Sharing the registers' branch keeps
+# the advance when extraction moves every arrival after routing.
 estimate_parasitics -placement
 
 proc arrival {pin} {
@@ -14,116 +14,89 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set advance $::env(SRAM_CLOCK_ADVANCE)
-set reach [expr {round(400.0 * $dbu)}]
-set taps {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_*_clk [$inst getName]]} continue
-  set output [$inst findITerm X]
-  if {[$output getNet] eq "NULL" || [llength [[$output getNet] getITerms]] > 7} continue
-  lappend taps [list $inst [arrival [$inst getName]/X]]
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} { return $pin }
+  }
+  return "NULL"
 }
-if {![llength $taps]} { error "sram clock: no tap of the clk tree found" }
 
+# a tap behind a clock gate would gate the sram, whose clock is free
+proc ungated {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] eq "GCLK"} { return 0 }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+set advance $::env(SRAM_CLOCK_ADVANCE)
+set buffer_delay 0.12
+# a tree level is worth about 0.2 ns, so a tap up to 0.05 ns late of the target is taken before the next level up
+set tolerance 0.05
 set ::sram_clock_report {}
 foreach sram [$block getInsts] {
   if {[[$sram getMaster] getName] ne $::env(SRAM_MASTER)} continue
   set name [$sram getName]
 
-  # read registers of this sram
-  set captures {}
+  # read registers and the leaf that clocks most of them
+  set arrivals {}
+  set leaves [dict create]
   foreach pin [$sram getITerms] {
     if {![string match A_DOUT* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
     foreach load [[$pin getNet] getITerms] {
-      if {[$load getIoType] eq "INPUT" && [[$load getInst] findITerm CLK] ne "NULL"} {
-        lappend captures [arrival [[$load getInst] getName]/CLK]
-      }
+      set clock [[$load getInst] findITerm CLK]
+      if {[$load getIoType] ne "INPUT" || $clock eq "NULL"} continue
+      lappend arrivals [arrival [[$load getInst] getName]/CLK]
+      dict incr leaves [$clock getNet]
     }
   }
-  if {![llength $captures]} { error "sram clock: $name has no read register" }
-  set target [expr {[mean $captures] - $advance}]
+  if {![llength $arrivals]} { error "sram clock: $name has no read register" }
+  set target [expr {[mean $arrivals] - $advance}]
+  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
 
-  # the buffer adds its own delay, taken from a first trial at the nearest tap
+  # up the branch until the tap is early enough and has room for one more load
+  set net $leaf
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { error "sram clock: the branch of $name ends without an early enough tap" }
+    set inst [$driver getInst]
+    set early [expr {[arrival [$inst getName]/[[$driver getMTerm] getName]] + $buffer_delay <= $target + $tolerance}]
+    if {$early && [llength [$net getITerms]] <= 8 && $net ne $leaf && [ungated $net]} break
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "sram clock: the branch of $name ends at [$inst getName] without an early enough tap"
+    }
+    set net [$input getNet]
+  }
+
   set box [$sram getBBox]
   set clock_pin [$sram findITerm A_CLK]
-  lassign [list [[$clock_pin getBBox] xCenter] [[$clock_pin getBBox] yCenter]] x y
-  set best ""
-  set best_error 1e9
-  foreach tap $taps {
-    lassign $tap inst tap_arrival
-    lassign [$inst getLocation] tx ty
-    if {abs($tx - $x) + abs($ty - $y) > $reach} continue
-    set error [expr {abs($tap_arrival + 0.15 - $target)}]
-    if {$error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
-  }
-  if {$best eq ""} { error "sram clock: no tap of the clk tree within reach of $name" }
-  lassign $best tap_inst tap_arrival
-
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  $buffer setLocation $x [expr {[$sram getOrient] eq "R0" ? [$box yMin] - round(8 * $dbu) : [$box yMax] + round(4 * $dbu)}]
+  set clock_net [odb::dbNet_create $block ${name}_clock]
+  $clock_net setSigType CLOCK
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [[$clock_pin getBBox] xCenter] \
+    [expr {[$sram getOrient] eq "R0" ? [$box yMin] - round(8 * $dbu) : [$box yMax] + round(4 * $dbu)}]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$tap_inst findITerm X] getNet]
-  [$buffer findITerm X] connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $clock_net
   foreach pin_name {A_CLK A_BIST_CLK} {
     set pin [$sram findITerm $pin_name]
     $pin disconnect
-    $pin connect $net
+    $pin connect $clock_net
   }
-  lappend ::sram_clock_report [list $name [$tap_inst getName] $target [mean $captures]]
+  lappend ::sram_clock_report [list $name [$net getName] [mean $arrivals]]
 }
 
 detailed_placement
 estimate_parasitics -placement
-
-# the wire from the tap is only known once placed, so each buffer moves to the tap that corrects its error, twice
-proc nearest_tap {taps x y reach wanted} {
-  set best ""
-  set best_error 1e9
-  foreach tap $taps {
-    lassign $tap inst tap_arrival
-    lassign [$inst getLocation] tx ty
-    if {abs($tx - $x) + abs($ty - $y) > $reach} continue
-    if {[llength [[[$inst findITerm X] getNet] getITerms]] > 7} continue
-    set error [expr {abs($tap_arrival - $wanted)}]
-    if {$error < $best_error} {
-      set best $tap
-      set best_error $error
-    }
-  }
-  return $best
-}
-foreach round {1 2} {
-  set moved 0
-  set next {}
-  foreach entry $::sram_clock_report {
-    lassign $entry name tap target captured
-    set error [expr {[arrival $name/A_CLK] - $target}]
-    if {abs($error) > 0.05} {
-      set buffer [$block findInst ${name}_clock_buffer]
-      lassign [$buffer getLocation] x y
-      set best [nearest_tap $taps $x $y $reach [expr {[arrival $tap/X] - $error}]]
-      if {$best ne "" && [[lindex $best 0] getName] ne $tap} {
-        set input [$buffer findITerm A]
-        $input disconnect
-        $input connect [[[lindex $best 0] findITerm X] getNet]
-        set tap [[lindex $best 0] getName]
-        incr moved
-      }
-    }
-    lappend next [list $name $tap $target $captured]
-  }
-  set ::sram_clock_report $next
-  estimate_parasitics -placement
-  if {!$moved} break
-}
-
 foreach entry $::sram_clock_report {
-  lassign $entry name tap target captured
+  lassign $entry name tap captured
   set clocked [arrival $name/A_CLK]
   puts [format "sram clock: %s from %s at %.3f ns, read registers at %.3f ns, %.3f ns early (target %.3f)" \
     $name $tap $clocked $captured [expr {$captured - $clocked}] $advance]
