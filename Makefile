@@ -3,7 +3,7 @@ include tools/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
-  eqcheck-routed scan-sim-routed check-floorplan check-slack test-check-floorplan lock validate
+  eqcheck-routed scan-sim-routed handoff check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
 
@@ -20,6 +20,26 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.def
 
 gds: $(RESULTS)/6_final.gds
+
+# hand-off views: GDS, LEF, netlist, SPEF, constraints and a timing model for each corner
+# Each model is written in a session of its own with one corner loaded, from the constraints without their
+# driving cells, whose delay the model would otherwise count into every arc.
+HANDOFF := build/handoff
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tcr.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/tcr.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/tcr.spef
+	cp constraints/tcr_func.sdc constraints/tcr_shift.sdc $(HANDOFF)/
+	grep -v "set_driving_cell" constraints/tcr_func.sdc > $(HANDOFF)/model.sdc
+	for corner in slow fast; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+	  SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
+	  $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	done
+	rm $(HANDOFF)/model.sdc
+	ls $(HANDOFF)
 
 # routed layout: router DRC, wiring, unrouted nets and slack against the pending list
 check-route: $(RESULTS)/6_final.def

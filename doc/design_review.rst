@@ -44,8 +44,10 @@ First review
      - high
      - Sequencer in each ``tcr_sram``, buffer halted and valids low in BIST,
        enables held low in reset and in scan mode.
-     - SRAM unit bench with the access-rule assertion on the macro pins, and
-       bench run ``bist``; the four-state reset simulation is not yet written
+     - SRAM unit bench with the access-rule assertion on the macro pins, bench
+       run ``bist``, and the four-state reset simulation (``make reset-sim``
+       and ``make reset-sim-netlist``), which finds every SRAM enable known
+       and low in reset and known after it
    * - R4
      - Crossings lost or repeated a transfer when one domain alone was reset,
        ``cfg_ack`` could hang, a write during a copy could tear the set.
@@ -82,34 +84,38 @@ First review
      - The outline arithmetic gave 57% utilization for a 62% target.
      - low
      - Outline derived from synthesis at RTL freeze.
-     - floorplan target check; not yet covered
+     - floorplan target check: the outline fixed at RTL freeze gives 62.08%
+       starting utilization at 1.400:1
    * - R9
      - The SRAM read stage has about 0.45 ns of slack, not 0.7 ns.
      - medium
      - No logic before the read register, which sits in the channel at the
        pins; the SRAM clock early by about 0.3 ns.
-     - routed slow-corner slack of the SRAM read paths and the clock-tree
-       report; not yet covered
+     - the final report's SRAM clock lines and the routed slack (record
+       Routing and the first sign-off). The SRAMs are clocked 0.52 to 0.66 ns
+       ahead of their read registers, more than the 0.3 ns aimed at, because
+       the tree's levels lie about 0.2 ns apart
    * - R10
      - The block used the whole IR-drop budget that the chip's grid shares.
      - medium
      - Grid designed for about 2%, limit kept at 3%, the figure in the
        integration notes.
-     - sign-off IR-drop report; not yet covered
+     - sign-off IR-drop report and the integration notes
    * - R11
      - North-edge pins spread over the SRAM stacks, where Metal1 to Metal4 are
        blocked.
      - low
      - Every north pin between the stacks.
-     - floorplan target check (pin spans); not yet covered
+     - floorplan target check (pin spans): 241 north pins between the stacks
    * - R12
      - Two timing-loop stages (Gardner products, error sum with loop filter)
        do not fit one cycle each.
      - medium
      - The reserve cycle is spent: products, error sum and loop filter have a
        cycle each, and the loop is 10 cycles.
-     - latency bench (``timing_loop_cycles`` 10); the placed slack of those
-       stages is not yet met
+     - latency bench (``timing_loop_cycles`` 10), and the placed and routed
+       slack of those stages, met with the rest of the design (records
+       Placement with fan-out trees, Routing and the first sign-off)
 
 Second review
 -------------

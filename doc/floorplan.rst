@@ -15,39 +15,59 @@ Outline
 -------
 
 Starting utilization is the synthesized cell area plus the SRAM area, over the
-core area, before scan, clock tree and repair, and it is 62%. With the flow's
-netlist of 1.5763 mm2 of cells and 1.2008 mm2 of SRAM (record First placement
-in runs/), the core is (1.5763 + 1.2008) / 0.62 = 4.479 mm2, so 2503.20 by
-1787.94 um at 1.400:1, with a margin of 10.08 by 11.34 um to the die. The
-plan's estimate was 2.45 by 1.75 mm from 1.45 mm2 of cells. The outline is
-fixed at RTL freeze, which has not been declared.
+core area, before scan, clock tree and repair, and it is 62%. The outline is
+fixed at RTL freeze (commit 1d11c2a): with 1.5894 mm2 of cells and 1.2008 mm2
+of SRAM, the core is (1.5894 + 1.2008) / 0.62 = 4.5004 mm2, so 5,226 sites by
+474 rows, 2508.48 by 1791.72 um (4.4945 mm2, 62.08%) at 1.400:1. With margins
+of 0.96 um east and west and 11.34 um north and south, the die is 2510.40 by
+1814.40 um (4.5549 mm2). ``flow/config.mk`` holds the outline as
+``FROZEN_SITES`` and ``FROZEN_ROWS``. The plan's estimate was 2.45 by 1.75 mm
+from 1.45 mm2 of cells.
 
 The plan counted about 93,000 synthesized and 107,000 placed cells. The first
-synthesis gives 113,765 cells and the first placement 126,610 instances, so
-the planned size is corrected to these figures; the record First synthesis
-says where the difference lies.
+synthesis gave 113,765 cells and the frozen RTL gives 113,855 (9,405 flops),
+so the planned size is corrected to these figures; the record First
+synthesis says where the difference lies.
 
 SRAM stacks
 -----------
 
 An SRAM is 784.48 by 191.34 um with its signal pins along one long edge. Each
 stack is two facing pairs: the upper SRAM of a pair in R0 with its pins down,
-the lower in MX with its pins up, around a 71.82 um channel that holds the
-pair's capture registers, each placed right at its read-data pin. The stacks
-sit flush with the west, east and north core edges, with a halo of 4.8 by
-3.78 um. A channel mouth carries about 230 nets toward the centre column.
+the lower in MX with its pins up, around a channel of 26 rows (98.28 um) that
+holds the pair's capture registers, each placed right at its read-data pin.
+The stacks sit flush with the west, east and north core edges, with a halo of
+4.8 by 3.78 um.
+
+A channel mouth carries about 270 nets toward the centre column: 128 read
+bits, 128 write bits and the address and controls. They can leave only
+sideways, on the horizontal layers, since the SRAMs close Metal1 to Metal4
+above and below the channel. At 71.82 um the mouths overflowed in global
+routing (record Placement with fan-out trees in runs/), so the channel is
+98.28 um tall, a soft placement blockage keeps the logic 100 um clear of each
+mouth, and Metal1 carries signals too, which in the near-empty channels adds
+a third horizontal layer.
 
 Logic regions
 -------------
 
 The south band, under the stacks, holds from west to east lane 0, the window
 register file with the timing loop over it, lane 1, and the carrier loop.
-Each is a region sized from its unit's cell area: the window at a density of
-its own, the others at 0.6. The window region lies right over the sample pins,
-so the write path is short, and between both lanes, so every read port runs
-to its lane's tap registers on one side. The timing loop north of the window
-drives every read select. The buffer's logic and the register port fill the
-centre column between the stacks.
+The window, both lanes and the timing loop are regions sized from their
+units' cell area at a density of 0.5. The carrier has no region: placed in
+one at the east end, its cells drew the chip and buffer nets through a
+crowded corner. The window region lies right over the sample pins, so the
+write path is short, and between both lanes, so every read port runs to its
+lane's tap registers on one side. The timing loop north of the window drives
+every read select. The buffer's logic and the register port fill the centre
+column between the stacks.
+
+Repair moves cells toward the paths they serve. Before legalization each
+cell joins the region it stands in, and a cell outside every region leaves
+its group, except the window's cells, which stay in their region. The regions
+are dissolved before the clock tree, because the tree builder keeps its
+buffers out of every region and left gated leaves 800 um from their
+registers; the window's box is kept on the block for the final report.
 
 Pins
 ----
@@ -67,12 +87,36 @@ the SRAMs' Metal4 VDD!, VDDARRAY! and VSS! pins with Metal5 straps at a pitch
 of 15.12 um, landing in both the VDD! band (the 38.8 um next to the pin edge)
 and the VDDARRAY! band in both orientations, and VDDARRAY! joins VDD. A check
 after the grid fails if any SRAM supply band has no via. TopMetal2 is left to
-the chip. The grid's static drop has not been analysed yet.
+the chip. The Metal5 straps of the cell grid are 1.2 um wide and joined to
+the rails by single via stacks every 7.68 um; from 1.4 um on the kit asks two
+cuts of every via that lands on a wire.
 
 Scan
 ----
 
 Every flop is swapped for its scan twin after the floorplan and stitched by
 location after global placement into eight chains: chains 0 to 6 hold the
-``clk`` flops (1,243 to 1,245 each) and chain 7 the 524 ``cfg_clk`` flops. No
-chain ends on a synchronizer's first stage.
+``clk`` flops and chain 7 the ``cfg_clk`` flops. No chain ends on a
+synchronizer's first stage.
+
+Fan-out trees
+-------------
+
+The scan enable and the release of each reset synchronizer reach every flop
+of their domain. After global placement each of these nets, with the
+repeaters that synthesis put on it, becomes one buffer tree built from the
+placement: the loads are split along the longer side into groups of at most
+8, each group gets a buffer at its centre, and so on up to a single buffer.
+Repair leaves these trees alone, since its buffering of such long nets had
+strung the loads into chains of 50 repeaters and more.
+
+Clock tree
+----------
+
+The tree builder takes leaves of at most 8 loads, the kit's fanout limit, and
+a skew bound of 0.15 ns. Each SRAM then takes its clock through a buffer of
+its own beside the macro, from the tap of the clk tree whose arrival is
+nearest its read registers' mean arrival less 0.3 ns, within 400 um, and the
+choice is corrected twice on the measured arrival. The final report gives
+each SRAM's clock against its read registers, and the insertion and skew at
+the registers on port paths.

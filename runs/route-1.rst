@@ -1,0 +1,91 @@
+Clock tree, routing and the first sign-off
+==========================================
+
+The placement of the record Placement with fan-out trees was taken through
+the clock tree, global and detailed routing, filler and the final report,
+first with the RTL of commit fde1207, then with the transport registers of
+commit 1d11c2a.
+
+Clock tree
+----------
+
+The first tree had 1.82 ns of skew and a slew of 2.1 ns at the registers of
+the gated lane clocks. Its leaf buffers stood 800 um north of their registers:
+the tree builder keeps its buffers out of every placement region, and the
+lanes' registers all lie in regions. With the regions dissolved before the
+tree, skew fell to 0.18 ns and the worst register slew to 101 ps.
+
+.. code-block:: text
+
+   before: Latency 1956.6 - 3780.4 ps, skew 1823.8 ps, largest slew at a register 2125.8 ps
+   after:  Latency 2199.1 - 2382.3 ps, skew 183.2 ps, largest slew at a register 100.8 ps
+
+Each SRAM first took its clock from the tap whose estimated arrival was
+nearest the target. After routing the extracted arrivals moved apart, and
+three SRAMs were clocked up to 0.2 ns after their read registers. The SRAM
+now takes its clock from the branch that clocks its own read registers,
+enough levels up to be early, so that extraction moves both alike. The tree
+levels are about 0.2 ns apart, and the first early enough level gives 0.52 to
+0.66 ns where about 0.3 ns was the aim.
+
+Routing
+-------
+
+Global routing ended with 271 overflowing tracks after its incremental passes
+and detailed routing closed them. The router's final check then found 18,860
+single-cut Via4 faults on the grid: the 1.6 um Metal5 straps are wide enough
+for the kit to ask two cuts of every via landing on them. With 1.2 um straps
+the router ends with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Router violations
+     - clk port-register skew (ns)
+   * - RTL fde1207, 1.6 um straps
+     - not timed
+     - not timed
+     - 18,861
+     - not measured
+   * - RTL fde1207, 1.2 um straps
+     - +0.168
+     - +0.037
+     - 0
+     - 0.947, with a clock gate
+   * - RTL 1d11c2a
+     - +0.197
+     - +0.021
+     - 0
+     - 1.044, with a clock gate
+   * - RTL 1d11c2a, outline fixed, SRAM clocks from their branch
+     - +0.434
+     - +0.085
+     - 0
+     - 0.188, flops only
+
+Slack is the flow's own, with the flow's extraction, at both corners.
+
+First sign-off
+--------------
+
+The whole sign-off ran on the third layout of the table (directory
+build/signoff/full1). Lock, design, bench, coverage, mutants, size,
+placement, grid, antenna, macros, corners, constrained, clocks, exceptions
+and sdc passed. It failed on:
+
+.. code-block:: text
+
+   FAIL  parasitics   1655 of 127295 loaded nets have no or partial parasitics: scan_en_0_tree_0_0, ...
+   FAIL  electrical   slew u_buffer.u_sram6.u_macro/A_DIN[24] 0.6264 ns (at most 0.5952);
+                      capacitance load_slew13245/X 347.7 fF (at most 300) and 12 more
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.003623 ns,
+                      u_carrier.u_correlator.magnitude_q[13] to u_carrier.blk_phase[3]
+
+The fan-out trees named each new net like the buffer that drives it, which
+the extracted parasitics could not tell apart; the nets now have names of
+their own. Repair after placement and after global routing keeps 20% of every
+slew and capacitance limit in hand, and every repair after the tree aims
+0.05 ns past zero setup slack.
