@@ -10,16 +10,14 @@ LOGS := $(BUILD)/orfs/logs/ihp-sg13g2/tcr/base
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content changes, so a
-# fresh checkout with new file dates reuses the stages of a kept build folder. A stamp that did not exist yet is
-# dated back, so that a build folder from before the stamps is kept too.
+# fresh checkout with new file dates reuses the stages of a kept build folder.
 STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
 	@sha256sum $(2) > $$@.tmp
-	@if [ ! -e $$@ ]; then mv $$@.tmp $$@; touch -d @0 $$@; \
-	elif cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; fi
+	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; fi
 endef
 
 $(eval $(call content_stamp,synth,tools/synth.tcl constraints/tcr_func.sdc design.json $(RTL_FILES)))

@@ -2,3 +2,6 @@
 # sized by the srams' stacks and has room
 set_opt_config -close_reachable 1 -area_per_period 10
 set_effort high
+
+# every port keeps a buffer of its own, which sign-off asks at each port that switches
+set_opt_config -keep_port_buffers 1
