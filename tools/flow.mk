@@ -75,7 +75,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+$(eval $(call content_stamp,route,tools/routed_repair.tcl tools/repair_settings.tcl))
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
