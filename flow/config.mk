@@ -84,15 +84,26 @@ export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.1
 # setup margin of every repair after the tree, for the sign-off's own extraction
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.5
 # slew and capacitance margins of every repair, since routed wires load the drivers more than the estimates
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 40
+# long nets are buffered every 400 um, since routing detours put up to half as much again on the estimate of a
+# long net and left weak drivers over their limits at sign-off
+export MAX_WIRE_LENGTH = 400
 export SRAM_CLOCK_ADVANCE = 0.3
 
 # routing layers
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
+
+# repair on the routed layout, with extracted parasitics and a setup margin for the sign-off's larger
+# capacitance at the slow corner
+export POST_DETAIL_ROUTE_TCL = $(project_dir)/tools/routed_repair.tcl
+export ROUTED_SETUP_MARGIN = 0.3
+export ROUTED_HOLD_MARGIN = 0.1
+export ROUTED_SLEW_MARGIN = 30
+export ROUTED_CAP_MARGIN = 40
 
 # filler without decap cells, which break Metal1 spacing beside some cells
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
