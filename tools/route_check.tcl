@@ -1,7 +1,7 @@
 read_db $::env(ODB_FILE)
 
 # opens and dangling wires, by metal alone
-set faults [check_wiring]
+set faults [check_wiring -verbose]
 puts "route check: $faults wiring faults"
 
 # signal nets with pins on two or more cells or ports and no wire
