@@ -22,12 +22,14 @@ of SRAM, the core is (1.5894 + 1.2008) / 0.62 = 4.5004 mm2, so 5,226 sites by
 of 0.96 um east and west and 11.34 um north and south, the die is 2510.40 by
 1814.40 um (4.5549 mm2). ``flow/config.mk`` holds the outline as
 ``FROZEN_SITES`` and ``FROZEN_ROWS``. The plan's estimate was 2.45 by 1.75 mm
-from 1.45 mm2 of cells.
+from 1.45 mm2 of cells. The one RTL change after the freeze, in the frame
+unit (commit 0615f41, for a failing bench run), raised the cell area to
+1.6021 mm2 and the starting utilization at the fixed outline to 62.36%.
 
 The plan counted about 93,000 synthesized and 107,000 placed cells. The first
-synthesis gave 113,765 cells and the frozen RTL gives 113,855 (9,405 flops),
-so the planned size is corrected to these figures; the record First
-synthesis says where the difference lies.
+synthesis gave 113,765 cells and the RTL of commit 0615f41 gives 114,556
+(9,476 flops), so the planned size is corrected to these figures; the record
+First synthesis says where the difference lies.
 
 SRAM stacks
 -----------

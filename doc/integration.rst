@@ -39,3 +39,42 @@ The sample bits lie under the window register file in the west part of the
 edge, and the chip bits under the output stage in the east part, at a pitch
 of 2.4 um on Metal2. A change of either neighbour's bus order is made in the
 file and nowhere else.
+
+Supplies
+--------
+
+VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
+60 um, which are the block's supply pins. TopMetal2 is left to the chip's
+grid. The sign-off's static analysis, with each rail fed at all 42 of its
+TopMetal1 pin shapes, gives 0.07% of drop on each rail at 118 mW (run full2
+of runs/). A grid that feeds the block at fewer points adds its own drop and
+the drop along the TopMetal1 straps, which the 3% limit of the block then
+has to cover, so the chip should feed every strap. The SRAMs' VDDARRAY! is
+joined to VDD inside the block.
+
+Clocks and resets
+-----------------
+
+``clk`` reaches its registers after 1.9 to 2.2 ns of tree at the slow corner
+and ``cfg_clk`` after about 0.85 ns, with the block's port budgets counted from
+the mean arrival at the registers on port paths. The Liberty models in the
+hand-off carry these insertion delays. ``rst_n`` and ``cfg_rst_n`` are
+asserted asynchronously, and each must stay low for at least 80 ns
+(Clocking reference, Reset length).
+
+Hand-off
+--------
+
+``make handoff`` writes the views of the final layout to ``build/handoff``:
+``tcr.gds``, ``tcr.lef``, the routed netlist ``tcr.v`` with its scan chains,
+``tcr.spef``, the constraints of both modes, and ``tcr_slow.lib`` and
+``tcr_fast.lib``. Each Liberty model is written in a session with its corner
+alone, from the functional constraints without their driving cells.
+
+Scan
+----
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on
+``clk`` and chain 7 on ``cfg_clk``. ``scan_mode`` high opens every clock gate
+and takes each reset straight from its pin, and ``scan_en`` high shifts. Both
+clocks run at 25 MHz in shift.

@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record in this folder. Figures come
-from the RTL of commit fde1207 (the last change to rtl/ before these runs)
-with the constraints and flow scripts of commit e2d27e3.
+Each run that decided something has a record in this folder. The first two
+rows come from the RTL of commit fde1207 with the flow of commit e2d27e3; the
+others name their commits in their records. Slack is the flow's own unless
+the row names a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,44 @@ with the constraints and flow scripts of commit e2d27e3.
      - 23,042 tracks on 11,484 gcell edges
      - not routed
      - 1.576 and 1.201 of SRAM
+   * - `Placement with fan-out trees <placement-2.rst>`_
+     - detailed placement, trial global route
+     - +0.41
+     - 0
+     - not timed
+     - 575 tracks
+     - not routed
+     - 1.576 and 1.201 of SRAM
+   * - `Routing and the first sign-off <route-1.rst>`_, RTL 1d11c2a
+     - GDS, sign-off full1
+     - -0.004 (sign-off)
+     - -0.004
+     - met (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off drc)
+     - 1.589 and 1.201 of SRAM
+   * - same record, RTL 0615f41, flow 815ccd2
+     - GDS, sign-off full2
+     - -0.071 (sign-off)
+     - -0.071
+     - +0.053 (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off drc)
+     - 1.602 and 1.201 of SRAM
+   * - same record, RTL 0615f41, routed repair (trial folder flow2)
+     - GDS, sign-off slack and electrical
+     - +0.163 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - 0 after detailed routing
+     - 0
+     - 1.602 and 1.201 of SRAM
+
+``signoff.csv`` holds the figures of the last whole sign-off run, which
+``signoff run --record`` writes.
 
 The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
 u_lane1 green, u_timing cyan, u_carrier magenta, u_buffer blue, u_regs orange.
+``routed.png`` is drawn the same way from the final DEF, with filler in light
+grey.

@@ -85,7 +85,54 @@ and sdc passed. It failed on:
                       u_carrier.u_correlator.magnitude_q[13] to u_carrier.blk_phase[3]
 
 The fan-out trees named each new net like the buffer that drives it, which
-the extracted parasitics could not tell apart; the nets now have names of
-their own. Repair after placement and after global routing keeps 20% of every
-slew and capacitance limit in hand, and every repair after the tree aims
-0.05 ns past zero setup slack.
+stopped every check that reads the routed netlist; the nets now have names of
+their own.
+
+Second and later sign-offs
+--------------------------
+
+The second whole run (build/signoff/full2, RTL 0615f41, flow 815ccd2) passed
+27 checks, DRC, LVS, routing, IR drop, power, equivalence, gate-level
+simulation and crossings among them, and failed two:
+
+.. code-block:: text
+
+   FAIL  electrical   capacitance: 15 pins over; worst load_slew13423/X 365 fF (at most 300)
+                      port_buffers: scan_in[2] meets logic with no buffer
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.071239 ns,
+                      u_buffer.bist_bank_read[7] to u_buffer.u_sram7.u_macro/A_BIST_MEN
+
+The flow read the same layout at +0.546 ns. The difference lies in long
+nets: the sign-off extracts them at the rules' capacitance times 1.12, and
+routing had sent some round congestion, so weak drivers met up to 400 fF. The
+path above runs from a BIST register through three cells each driving 265 to
+280 fF into an SRAM whose clock is 0.56 ns early. The following trial runs
+(folder flow2, only slack and electrical checked) changed one thing each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Flow setup (ns)
+     - Sign-off setup (ns)
+     - Pins over a limit
+   * - 20% slew and capacitance margins, 0.05 ns setup margin
+     - +0.546
+     - -0.071
+     - 15
+   * - 30% and 40% margins, long nets buffered every 400 um, 0.1 ns
+     - +0.320
+     - -0.175
+     - 8
+   * - setup margin 0.5 ns after the tree
+     - +0.759
+     - +0.358
+     - 5
+   * - repair on the routed layout with extracted parasitics
+     - +0.388
+     - +0.163
+     - 1 (308 fF)
+
+The last repair now holds drivers to 260 fF on the routed layout, since the
+sign-off's slow corner reads 1.12 times the extracted capacitance, and every
+port keeps its buffer through repair.

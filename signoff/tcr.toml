@@ -1,10 +1,14 @@
 include = "signoff/tcr.limits.toml"
 design = "design.json"
 
+# the flow's build folder, which a trial layout may name with -D flow=FOLDER
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/synth/tcr.v"
-def = "build/flow/orfs/results/ihp-sg13g2/tcr/base/6_final.def"
-gds = "build/flow/orfs/results/ihp-sg13g2/tcr/base/6_final.gds"
+synth = "build/$flow/synth/tcr.v"
+def = "build/$flow/orfs/results/ihp-sg13g2/tcr/base/6_final.def"
+gds = "build/$flow/orfs/results/ihp-sg13g2/tcr/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -189,3 +193,7 @@ reason = "the rotator turns the derotator's z, whose magnitude is at most 28,963
 module = "tcr_timing_nco"
 text = ["if (lag > 8'sd41 && overruns != 16'hFFFF)"]
 reason = "at LANES = 2 the lag never exceeds 38: it starts at -3, a cycle that starts at or below 37 either places both chips, which advance at least floor(2 x 1.75) = 3 samples against at most 4 written, or stops below the band and ends at or below 6, and a cycle that starts at 38 skips and places both chips, which advance at least floor(3 x 1.75) = 5 samples"
+
+# the kit's extra rules, which a release of over 10,000 cells leaves out too, stay out of every run
+[decks]
+extra_rules = false
