@@ -92,7 +92,7 @@ First review
      - No logic before the read register, which sits in the channel at the
        pins; the SRAM clock early by about 0.3 ns.
      - the final report's SRAM clock lines and the routed slack (record
-       Routing and the first sign-off). The SRAMs are clocked 0.52 to 0.66 ns
+       Routing and the first sign-off). The SRAMs are clocked 0.51 to 0.57 ns
        ahead of their read registers, more than the 0.3 ns aimed at, because
        the tree's levels lie about 0.2 ns apart
    * - R10

@@ -100,7 +100,7 @@ export MAX_ROUTING_LAYER = Metal5
 # repair on the routed layout, with extracted parasitics and a setup margin for the sign-off's larger
 # capacitance at the slow corner
 export POST_DETAIL_ROUTE_TCL = $(project_dir)/tools/routed_repair.tcl
-export ROUTED_SETUP_MARGIN = 0.3
+export ROUTED_SETUP_MARGIN = 0.6
 export ROUTED_HOLD_MARGIN = 0.1
 export ROUTED_SLEW_MARGIN = 30
 export ROUTED_CAP_MARGIN = 40
