@@ -8,7 +8,7 @@ EQCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_LIBS := --lib $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lib $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck test-eqcheck
+.PHONY: eqcheck test-eqcheck eqcheck-netlists
 
 # reference without scan_out, which the RTL ties low and the layout gives to the chains
 $(EQCHECK_BUILD)/ref/tcr.v: design.json $(RTL_FILES)
@@ -57,3 +57,34 @@ test-eqcheck: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
 	test "$$(cat $(EQCHECK_BUILD)/jobs/changed.exit)" -eq 1
 	grep -q '"verdict":"NOT-EQUIVALENT"' $(EQCHECK_BUILD)/jobs/changed.json
 	@echo "eqcheck finds the changed gate in $(EQCHECK_BUILD)/cases/nand_to_nor.v as it should"
+
+# The layout's netlist against the synthesized one: the repair's rebuilt cones left the proof against the RTL
+# undecided after 900 s, while netlist against netlist is decided in under a minute. With the synthesized netlist
+# proved against the RTL, the two proofs make the layout equal to the RTL.
+eqcheck-netlists:
+	test -f "$(GOLDEN)" || (echo "eqcheck: no netlist $(GOLDEN)"; exit 1)
+	test -f "$(CANDIDATE)" || (echo "eqcheck: no netlist $(CANDIDATE)"; exit 1)
+	run=$$(realpath -m $(EQCHECK_BUILD)) && mkdir -p $$run && rm -rf $$run/jobs/$(EQCHECK_JOB) $$run/jobs/$(EQCHECK_JOB).* && \
+	mkdir -p $$run/jobs/$(EQCHECK_JOB) && \
+	python3 tools/eqcheck/remove_output.py $(GOLDEN) $$run/jobs/$(EQCHECK_JOB)/golden.v --top tcr --port scan_out && \
+	python3 tools/eqcheck/remove_output.py $(CANDIDATE) $$run/jobs/$(EQCHECK_JOB)/candidate.v --top tcr --port scan_out && \
+	sed -e 's#@GOLDEN@#jobs/$(EQCHECK_JOB)/golden.v#' -e 's#@CANDIDATE@#jobs/$(EQCHECK_JOB)/candidate.v#' \
+	  -e 's#@JOB@#jobs/$(EQCHECK_JOB)#' -e 's#@KIT@#$(EQCHECK_KIT)#g' -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
+	  -e 's#@BUDGET@#$(EQCHECK_BUDGET)#' tools/eqcheck/netlists.yaml > $$run/jobs/$(EQCHECK_JOB).yaml && \
+	cd $$run && start=$$(date +%s) && \
+	{ $(EQCHECK_EXE) --config jobs/$(EQCHECK_JOB).yaml > jobs/$(EQCHECK_JOB).out 2>&1; echo $$? > jobs/$(EQCHECK_JOB).exit; } && \
+	{ grep -h "Verdict" jobs/$(EQCHECK_JOB).out || tail -5 jobs/$(EQCHECK_JOB).out; } && \
+	echo "eqcheck: $(CANDIDATE) against $(GOLDEN), exit $$(cat jobs/$(EQCHECK_JOB).exit) after $$(( $$(date +%s) - start )) s"
+	test "$$(cat $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).exit)" -eq 0
+	grep -q '"verdict":"EQUIVALENT"' $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).json
+
+# the netlist check must find one NAND gate turned into a NOR in a copy of the synthesized netlist
+.PHONY: test-eqcheck-netlists
+test-eqcheck-netlists: $(EQCHECK_BUILD)/synth/tcr.v
+	mkdir -p $(EQCHECK_BUILD)/cases
+	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQCHECK_BUILD)/synth/tcr.v > $(EQCHECK_BUILD)/cases/nand_to_nor.v
+	! $(MAKE) --no-print-directory eqcheck-netlists GOLDEN=$(EQCHECK_BUILD)/synth/tcr.v \
+	  CANDIDATE=$(EQCHECK_BUILD)/cases/nand_to_nor.v EQCHECK_JOB=changed_netlist
+	test "$$(cat $(EQCHECK_BUILD)/jobs/changed_netlist.exit)" -eq 1
+	grep -q '"verdict":"NOT-EQUIVALENT"' $(EQCHECK_BUILD)/jobs/changed_netlist.json
+	@echo "the netlist check finds the changed gate in $(EQCHECK_BUILD)/cases/nand_to_nor.v as it should"
