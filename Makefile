@@ -60,7 +60,8 @@ test-check-route:
 
 # the routed netlist, scan chains and all, against the RTL and through a scan shift
 eqcheck-routed: $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory eqcheck NETLIST=$(RESULTS)/6_final.v EQCHECK_JOB=routed
+	$(MAKE) --no-print-directory eqcheck EQCHECK_JOB=synthesized
+	$(MAKE) --no-print-directory eqcheck-netlists GOLDEN=$(NETLIST) CANDIDATE=$(RESULTS)/6_final.v EQCHECK_JOB=routed
 
 scan-sim-routed: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(RESULTS)/6_final.v
