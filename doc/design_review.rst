@@ -100,7 +100,8 @@ First review
      - medium
      - Grid designed for about 2%, limit kept at 3%, the figure in the
        integration notes.
-     - sign-off IR-drop report and the integration notes
+     - sign-off IR-drop report (0.06% on VDD, 0.05% on VSS, run full4) and
+       the integration notes, which ask the chip to feed every TopMetal1 strap
    * - R11
      - North-edge pins spread over the SRAM stacks, where Metal1 to Metal4 are
        blocked.

@@ -66,6 +66,15 @@ the row names a sign-off run.
      - 0
      - 1.602 and 1.201 of SRAM
 
+   * - same record, routed repair at 0.6 ns, flow 9a06f1e
+     - GDS, sign-off full4: SIGNOFF PASS
+     - +0.088 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0 after detailed routing
+     - 0 (sign-off drc)
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the last whole sign-off run, which
 ``signoff run --record`` writes.
 

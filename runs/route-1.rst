@@ -136,3 +136,23 @@ path above runs from a BIST register through three cells each driving 265 to
 The last repair now holds drivers to 260 fF on the routed layout, since the
 sign-off's slow corner reads 1.12 times the extracted capacitance, and every
 port keeps its buffer through repair.
+
+The third whole run (full3, flow with the routed repair at a 0.3 ns margin)
+passed 28 checks and missed setup by 0.150 ns on five paths from SRAM read
+registers to the BIST read registers, which the flow read at +0.337 ns. With
+the routed repair aiming 0.6 ns past zero (commit 9a06f1e), the fourth run
+(build/signoff/full4) ended:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   figures: bench_chips_per_cycle=1.9998 synth_cells=1.1455e+05 power_mw=121.75 period_ns=7.843
+            setup_slack_ns=0.088115 hold_slack_ns=0.070189
+   SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Not judged by these runs: the IR drop with the chip's real feed points, since
+the block's supplies are fed at all of its TopMetal1 pins, and the kit's extra
+DRC rules, which a release of over 10,000 cells leaves out.
