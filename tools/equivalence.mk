@@ -2,13 +2,13 @@
 EQCHECK_EXE ?= eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_BUDGET ?= 900
-EQCHECK_JOB ?= netlist
+EQUIVALENCE_JOB ?= netlist
 EQCHECK_BUILD := build/eqcheck
 EQCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_LIBS := --lib $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lib $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eqcheck test-eqcheck eqcheck-netlists
+.PHONY: equivalence test-equivalence equivalence-netlists
 
 # reference without scan_out, which the RTL ties low and the layout gives to the chains
 $(EQCHECK_BUILD)/ref/tcr.v: design.json $(RTL_FILES)
@@ -43,13 +43,13 @@ echo "eqcheck: $(1) exit $$(cat jobs/$(2).exit) after $$(( $$(date +%s) - start 
 endef
 
 # only exit code 0 with an equivalent verdict passes
-eqcheck: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
-	$(call EQCHECK_RUN,$(NETLIST),$(EQCHECK_JOB))
-	test "$$(cat $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).exit)" -eq 0
-	grep -q '"verdict":"EQUIVALENT"' $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).json
+equivalence: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
+	$(call EQCHECK_RUN,$(NETLIST),$(EQUIVALENCE_JOB))
+	test "$$(cat $(EQCHECK_BUILD)/jobs/$(EQUIVALENCE_JOB).exit)" -eq 0
+	grep -q '"verdict":"EQUIVALENT"' $(EQCHECK_BUILD)/jobs/$(EQUIVALENCE_JOB).json
 
 # the check must find the difference in a copy of the netlist with one NAND gate turned into a NOR
-test-eqcheck: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
+test-equivalence: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
 	mkdir -p $(EQCHECK_BUILD)/cases
 	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQCHECK_BUILD)/synth/tcr.v > $(EQCHECK_BUILD)/cases/nand_to_nor.v
 	test $$(diff $(EQCHECK_BUILD)/synth/tcr.v $(EQCHECK_BUILD)/cases/nand_to_nor.v | grep -c '^>') -eq 1
@@ -61,30 +61,30 @@ test-eqcheck: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
 # The layout's netlist against the synthesized one: the repair's rebuilt cones left the proof against the RTL
 # undecided after 900 s, while netlist against netlist is decided in under a minute. With the synthesized netlist
 # proved against the RTL, the two proofs make the layout equal to the RTL.
-eqcheck-netlists:
+equivalence-netlists:
 	test -f "$(GOLDEN)" || (echo "eqcheck: no netlist $(GOLDEN)"; exit 1)
 	test -f "$(CANDIDATE)" || (echo "eqcheck: no netlist $(CANDIDATE)"; exit 1)
-	run=$$(realpath -m $(EQCHECK_BUILD)) && mkdir -p $$run && rm -rf $$run/jobs/$(EQCHECK_JOB) $$run/jobs/$(EQCHECK_JOB).* && \
-	mkdir -p $$run/jobs/$(EQCHECK_JOB) && \
-	python3 tools/eqcheck/remove_output.py $(GOLDEN) $$run/jobs/$(EQCHECK_JOB)/golden.v --top tcr --port scan_out && \
-	python3 tools/eqcheck/remove_output.py $(CANDIDATE) $$run/jobs/$(EQCHECK_JOB)/candidate.v --top tcr --port scan_out && \
-	sed -e 's#@GOLDEN@#jobs/$(EQCHECK_JOB)/golden.v#' -e 's#@CANDIDATE@#jobs/$(EQCHECK_JOB)/candidate.v#' \
-	  -e 's#@JOB@#jobs/$(EQCHECK_JOB)#' -e 's#@KIT@#$(EQCHECK_KIT)#g' -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
-	  -e 's#@BUDGET@#$(EQCHECK_BUDGET)#' tools/eqcheck/netlists.yaml > $$run/jobs/$(EQCHECK_JOB).yaml && \
+	run=$$(realpath -m $(EQCHECK_BUILD)) && mkdir -p $$run && rm -rf $$run/jobs/$(EQUIVALENCE_JOB) $$run/jobs/$(EQUIVALENCE_JOB).* && \
+	mkdir -p $$run/jobs/$(EQUIVALENCE_JOB) && \
+	python3 tools/eqcheck/remove_output.py $(GOLDEN) $$run/jobs/$(EQUIVALENCE_JOB)/golden.v --top tcr --port scan_out && \
+	python3 tools/eqcheck/remove_output.py $(CANDIDATE) $$run/jobs/$(EQUIVALENCE_JOB)/candidate.v --top tcr --port scan_out && \
+	sed -e 's#@GOLDEN@#jobs/$(EQUIVALENCE_JOB)/golden.v#' -e 's#@CANDIDATE@#jobs/$(EQUIVALENCE_JOB)/candidate.v#' \
+	  -e 's#@JOB@#jobs/$(EQUIVALENCE_JOB)#' -e 's#@KIT@#$(EQCHECK_KIT)#g' -e 's#@THREADS@#$(EQCHECK_THREADS)#' \
+	  -e 's#@BUDGET@#$(EQCHECK_BUDGET)#' tools/eqcheck/netlists.yaml > $$run/jobs/$(EQUIVALENCE_JOB).yaml && \
 	cd $$run && start=$$(date +%s) && \
-	{ $(EQCHECK_EXE) --config jobs/$(EQCHECK_JOB).yaml > jobs/$(EQCHECK_JOB).out 2>&1; echo $$? > jobs/$(EQCHECK_JOB).exit; } && \
-	{ grep -h "Verdict" jobs/$(EQCHECK_JOB).out || tail -5 jobs/$(EQCHECK_JOB).out; } && \
-	echo "eqcheck: $(CANDIDATE) against $(GOLDEN), exit $$(cat jobs/$(EQCHECK_JOB).exit) after $$(( $$(date +%s) - start )) s"
-	test "$$(cat $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).exit)" -eq 0
-	grep -q '"verdict":"EQUIVALENT"' $(EQCHECK_BUILD)/jobs/$(EQCHECK_JOB).json
+	{ $(EQCHECK_EXE) --config jobs/$(EQUIVALENCE_JOB).yaml > jobs/$(EQUIVALENCE_JOB).out 2>&1; echo $$? > jobs/$(EQUIVALENCE_JOB).exit; } && \
+	{ grep -h "Verdict" jobs/$(EQUIVALENCE_JOB).out || tail -5 jobs/$(EQUIVALENCE_JOB).out; } && \
+	echo "eqcheck: $(CANDIDATE) against $(GOLDEN), exit $$(cat jobs/$(EQUIVALENCE_JOB).exit) after $$(( $$(date +%s) - start )) s"
+	test "$$(cat $(EQCHECK_BUILD)/jobs/$(EQUIVALENCE_JOB).exit)" -eq 0
+	grep -q '"verdict":"EQUIVALENT"' $(EQCHECK_BUILD)/jobs/$(EQUIVALENCE_JOB).json
 
 # the netlist check must find one NAND gate turned into a NOR in a copy of the synthesized netlist
-.PHONY: test-eqcheck-netlists
-test-eqcheck-netlists: $(EQCHECK_BUILD)/synth/tcr.v
+.PHONY: test-equivalence-netlists
+test-equivalence-netlists: $(EQCHECK_BUILD)/synth/tcr.v
 	mkdir -p $(EQCHECK_BUILD)/cases
 	sed '0,/^  sg13g2_nand2_1 /s//  sg13g2_nor2_1 /' $(EQCHECK_BUILD)/synth/tcr.v > $(EQCHECK_BUILD)/cases/nand_to_nor.v
-	! $(MAKE) --no-print-directory eqcheck-netlists GOLDEN=$(EQCHECK_BUILD)/synth/tcr.v \
-	  CANDIDATE=$(EQCHECK_BUILD)/cases/nand_to_nor.v EQCHECK_JOB=changed_netlist
+	! $(MAKE) --no-print-directory equivalence-netlists GOLDEN=$(EQCHECK_BUILD)/synth/tcr.v \
+	  CANDIDATE=$(EQCHECK_BUILD)/cases/nand_to_nor.v EQUIVALENCE_JOB=changed_netlist
 	test "$$(cat $(EQCHECK_BUILD)/jobs/changed_netlist.exit)" -eq 1
 	grep -q '"verdict":"NOT-EQUIVALENT"' $(EQCHECK_BUILD)/jobs/changed_netlist.json
 	@echo "the netlist check finds the changed gate in $(EQCHECK_BUILD)/cases/nand_to_nor.v as it should"
