@@ -3,7 +3,7 @@ include tools/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
-  eqcheck-routed scan-sim-routed handoff check-floorplan check-slack test-check-floorplan lock validate
+  equivalence-routed scan-sim-routed handoff check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
 
@@ -59,9 +59,9 @@ test-check-route:
 	@echo "check_route fails on tests/cases/route as it should"
 
 # the routed netlist, scan chains and all, against the RTL and through a scan shift
-eqcheck-routed: $(RESULTS)/6_final.def
-	$(MAKE) --no-print-directory eqcheck EQCHECK_JOB=synthesized
-	$(MAKE) --no-print-directory eqcheck-netlists GOLDEN=$(NETLIST) CANDIDATE=$(RESULTS)/6_final.v EQCHECK_JOB=routed
+equivalence-routed: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_JOB=synthesized
+	$(MAKE) --no-print-directory equivalence-netlists GOLDEN=$(NETLIST) CANDIDATE=$(RESULTS)/6_final.v EQUIVALENCE_JOB=routed
 
 scan-sim-routed: $(RESULTS)/6_final.def
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(RESULTS)/6_final.v
@@ -102,4 +102,4 @@ early: $(BUILD)/tcr_placed.def
 include tests/tests.mk
 include tests/reset_sim.mk
 include tests/scan_sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
