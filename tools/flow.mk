@@ -75,7 +75,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
 	$(ORFS) do-5_1_grt
-$(eval $(call content_stamp,route,tools/routed_repair.tcl tools/repair_settings.tcl))
+$(eval $(call content_stamp,route,tools/routed_repair.tcl tools/repair_settings.tcl flow/detail_route_post.tcl \
+  flow/route_eco.tcl))
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
