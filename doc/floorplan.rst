@@ -69,7 +69,17 @@ cell joins the region it stands in, and a cell outside every region leaves
 its group, except the window's cells, which stay in their region. The regions
 are dissolved before the clock tree, because the tree builder keeps its
 buffers out of every region and left gated leaves 800 um from their
-registers; the window's box is kept on the block for the final report.
+registers; the window's box is kept on the block for the final report. The
+legalization after the tree holds the window's cells to that box once more,
+since it had pushed two of them just past its edge.
+
+The placement and final reports give the window's cell count, the cells
+outside its box, the peak density in 20 um bins, the worst read-path slack
+from the read selects through the window to the lanes' tap registers, and
+the distance from the box to each lane's cells (the extent of the middle 98%
+of them). ``make check-reports`` fails on a window cell outside the box, a
+read path without positive slack, or a lane more than 40 um from the box,
+two bins of the density report.
 
 Pins
 ----
@@ -117,8 +127,26 @@ Clock tree
 
 The tree builder takes leaves of at most 8 loads, the kit's fanout limit, and
 a skew bound of 0.15 ns. Each SRAM then takes its clock through a buffer of
-its own beside the macro, from the tap of the clk tree whose arrival is
-nearest its read registers' mean arrival less 0.3 ns, within 400 um, and the
-choice is corrected twice on the measured arrival. The final report gives
-each SRAM's clock against its read registers, and the insertion and skew at
-the registers on port paths.
+its own beside the macro, from the branch that clocks most of its read
+registers, as many levels up as make the SRAM at least 0.3 ns earlier than
+those registers. Sharing their branch keeps the advance when extraction moves
+every arrival after routing. The tree's levels lie about 0.2 ns apart, so the
+first early enough level gives 0.5 to 0.6 ns, and small buffers go in front of
+the SRAM's own buffer, one per round, until the advance is within 0.06 ns of
+0.3 ns. The final report gives each SRAM's clock against its read registers,
+and the insertion and skew at the registers on port paths, and
+``make check-reports`` fails when an SRAM's advance lies outside 0.2 to
+0.4 ns.
+
+Routing
+-------
+
+Signals are routed on Metal1 to Metal5, with a quarter of every layer's
+tracks held back from global routing for the detailed router. Timing is
+repaired once more on the routed layout with extracted parasitics, aiming
+0.6 ns past zero, since the sign-off reads the slow corner's wire capacitance
+1.12 times higher than the flow's extraction. A router violation that is left
+after that is closed by an ECO on the routed database
+(``flow/route_eco.tcl``): the cells that the violation names move off their
+sites to the nearest free ones, with every other cell locked, and their nets
+and the marked nets are routed again, for up to three rounds.

@@ -98,8 +98,9 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # repair on the routed layout, with extracted parasitics and a setup margin for the sign-off's larger
-# capacitance at the slow corner
-export POST_DETAIL_ROUTE_TCL = $(project_dir)/tools/routed_repair.tcl
+# capacitance at the slow corner, then the last router violations by ECO
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/detail_route_post.tcl
+export ROUTED_REPAIR = $(project_dir)/tools/routed_repair.tcl
 export ROUTED_SETUP_MARGIN = 0.6
 export ROUTED_HOLD_MARGIN = 0.1
 export ROUTED_SLEW_MARGIN = 30

@@ -95,6 +95,39 @@ foreach sram [$block getInsts] {
 
 detailed_placement
 estimate_parasitics -placement
+
+# a tap one level up is up to 0.2 ns earlier than asked, so buffers go in front of the sram's own buffer, one a
+# round, until the advance is within a trim step of the target
+set trim 0.06
+set firsts [dict create]
+foreach entry $::sram_clock_report {
+  set name [lindex $entry 0]
+  dict set firsts $name [$block findInst ${name}_clock_buffer]
+}
+for {set round 0} {$round < 4} {incr round} {
+  set added 0
+  foreach entry $::sram_clock_report {
+    lassign $entry name tap captured
+    if {$captured - [arrival $name/A_CLK] - $advance <= $trim} continue
+    set first [dict get $firsts $name]
+    set tap_net [[$first findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_clock_delay_$round]
+    set delay_net [odb::dbNet_create $block ${name}_clock_delay_$round]
+    $delay_net setSigType CLOCK
+    $delay setLocation {*}[$first getLocation]
+    $delay setPlacementStatus PLACED
+    [$first findITerm A] disconnect
+    [$delay findITerm A] connect $tap_net
+    [$delay findITerm X] connect $delay_net
+    [$first findITerm A] connect $delay_net
+    dict set firsts $name $delay
+    incr added
+  }
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 foreach entry $::sram_clock_report {
   lassign $entry name tap captured
   set clocked [arrival $name/A_CLK]

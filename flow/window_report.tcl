@@ -49,3 +49,26 @@ puts [format "window read paths: worst slack %.3f ns, from %s to %s" [get_proper
   [get_full_name [get_property [lindex $read_paths 0] startpoint]] [get_full_name [get_property [lindex $read_paths 0] endpoint]]]
 report_checks -path_delay max -from [get_cells -quiet u_timing.*] -through [get_cells -quiet u_window.*] \
   -to [get_cells -quiet u_lane*] -group_path_count 5 -format end
+
+# each lane's cells against the region, trimmed by 1% at each side
+foreach lane {u_lane0 u_lane1} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {![regexp "(^|\[./\])${lane}\[./\]" [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  if {![llength $xs]} { error "window report: no cell of $lane" }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set low [expr {[llength $xs] / 100}]
+  set high [expr {[llength $xs] - 1 - $low}]
+  lassign [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]] lane_lx lane_ly lane_ux lane_uy
+  set gap_x [expr {max(0, $lane_lx - [$region_box xMax], [$region_box xMin] - $lane_ux)}]
+  set gap_y [expr {max(0, $lane_ly - [$region_box yMax], [$region_box yMin] - $lane_uy)}]
+  puts [format "window lane: %s cells %.1f to %.1f um in x, %.1f to %.1f um in y, %.1f um from the region" $lane \
+    [expr {double($lane_lx) / $dbu}] [expr {double($lane_ux) / $dbu}] [expr {double($lane_ly) / $dbu}] \
+    [expr {double($lane_uy) / $dbu}] [expr {double(max($gap_x, $gap_y)) / $dbu}]]
+}
