@@ -3,6 +3,7 @@ include tools/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
+  signoff signoff-run check-reports test-check-reports \
   equivalence-routed scan-sim-routed handoff check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
@@ -40,6 +41,47 @@ handoff: $(RESULTS)/6_final.gds
 	done
 	rm $(HANDOFF)/model.sdc
 	ls $(HANDOFF)
+
+# the sign-off: the layout from this checkout, the sign-off command on it, the project's own checks of the targets
+# that the command does not measure, and the hand-off views of the same layout; every part runs
+SIGNOFF_RUN ?= release
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := signoff-run check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
+  reset-sim-netlist test-latency handoff
+
+signoff: $(RESULTS)/6_final.gds
+	@passed=0; failed=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "== $$part"; \
+	  if $(MAKE) --no-print-directory $$part; then \
+	    passed=$$((passed + 1)); echo "pass  $$part"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL  $$part"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-run: $(RESULTS)/6_final.gds
+	signoff run signoff/tcr.toml --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# window region and lanes, read-path slack and the srams' clock advance, from the final report
+check-reports: $(RESULTS)/6_final.def
+	python3 scripts/check_reports.py --report $(LOGS)/6_report.log
+
+# the check must fail on a stray window cell, negative read slack, a distant lane and a late or missing sram
+test-check-reports:
+	mkdir -p $(BUILD)
+	! python3 scripts/check_reports.py --report tests/cases/reports/final_bad.log > $(BUILD)/check_reports_bad.log
+	grep -q "^FAIL  window: 2 of 18213 cells outside the region" $(BUILD)/check_reports_bad.log
+	grep -q "^FAIL  window: worst read-path slack -0.031 ns" $(BUILD)/check_reports_bad.log
+	grep -q "^FAIL  window: u_lane1 47.2 um from the region" $(BUILD)/check_reports_bad.log
+	grep -q "^FAIL  clocks: 7 SRAM lines, 8 expected" $(BUILD)/check_reports_bad.log
+	grep -q "^FAIL  clocks: u_buffer.u_sram4.u_macro 0.574 ns ahead" $(BUILD)/check_reports_bad.log
+	! grep -q "^FAIL  clocks: u_buffer.u_sram5" $(BUILD)/check_reports_bad.log
+	! python3 scripts/check_reports.py --report tests/cases/slack/empty.rpt > $(BUILD)/check_reports_empty.log
+	grep -q "^FAIL  .*no window region or read path line" $(BUILD)/check_reports_empty.log
+	@echo "check_reports fails on tests/cases/reports/final_bad.log and on a report without its lines, as it should"
 
 # routed layout: router DRC, wiring, unrouted nets and slack against the pending list
 check-route: $(RESULTS)/6_final.def

@@ -164,11 +164,18 @@ module latency_tb;
     return 1'b1;
   endfunction
 
+  // a tighter limit by plusarg shows the comparison failing
   final begin
     bit timing_ok;
     bit carrier_ok;
-    timing_ok = report("timing_loop_cycles", timing_read, timing_select, changes[0], TIMING_LOOP_LIMIT);
-    carrier_ok = report("carrier_loop_cycles", carrier_k1, carrier_table, changes[1], CARRIER_LOOP_LIMIT);
+    int timing_limit;
+    int carrier_limit;
+    if (!$value$plusargs("timing_limit=%d", timing_limit) || timing_limit > TIMING_LOOP_LIMIT)
+      timing_limit = TIMING_LOOP_LIMIT;
+    if (!$value$plusargs("carrier_limit=%d", carrier_limit) || carrier_limit > CARRIER_LOOP_LIMIT)
+      carrier_limit = CARRIER_LOOP_LIMIT;
+    timing_ok = report("timing_loop_cycles", timing_read, timing_select, changes[0], timing_limit);
+    carrier_ok = report("carrier_loop_cycles", carrier_k1, carrier_table, changes[1], carrier_limit);
     if (timing_ok && carrier_ok)
       $display("LATENCY PASS");
     else

@@ -28,7 +28,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 fi
 
-timeout 300 "$out/verilator/Vlatency_tb" +test=latency +period_ns=7.843 > "$out/latency.log" 2>&1
+timeout 300 "$out/verilator/Vlatency_tb" +test=latency +period_ns=7.843 "$@" > "$out/latency.log" 2>&1
 status=$?
 grep "^FIGURE\|^ERROR\|loop_cycles:" "$out/latency.log"
 

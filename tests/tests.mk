@@ -3,8 +3,8 @@ include tools/sim.mk
 PYTHON ?= python3
 TEST_JOBS ?= 4
 TEST_OUT := build/test
-TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency reset-sim test-reset-sim \
-  test-scan-sim test-check-floorplan test-check-slack test-check-route
+TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-latency-limits reset-sim test-reset-sim \
+  test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports
 
 .PHONY: test $(TEST_PARTS)
 
@@ -37,6 +37,14 @@ test-bench:
 
 test-latency:
 	tests/run_latency.sh
+
+# the latency bench must fail when a loop takes more cycles than its limit, here one cycle below the figures
+test-latency-limits:
+	! LATENCY_OUT=$(TEST_OUT)/latency_limits tests/run_latency.sh +timing_limit=9 +carrier_limit=6
+	grep -q "^ERROR timing_loop_cycles: 10 cycles, above the limit of 9" $(TEST_OUT)/latency_limits/latency.log
+	grep -q "^ERROR carrier_loop_cycles: 7 cycles, above the limit of 6" $(TEST_OUT)/latency_limits/latency.log
+	grep -q "^LATENCY FAIL" $(TEST_OUT)/latency_limits/latency.log
+	@echo "the latency bench fails on limits below its figures, as it should"
 
 # the unit runner must fail on a simulator that never passes, without SIM, and when nothing runs
 test-runner:
