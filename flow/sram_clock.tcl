@@ -112,7 +112,7 @@ for {set round 0} {$round < 4} {incr round} {
     set first [dict get $firsts $name]
     set tap_net [[$first findITerm A] getNet]
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_clock_delay_$round]
-    set delay_net [odb::dbNet_create $block ${name}_clock_delay_$round]
+    set delay_net [odb::dbNet_create $block ${name}_clock_$round]
     $delay_net setSigType CLOCK
     $delay setLocation {*}[$first getLocation]
     $delay setPlacementStatus PLACED
