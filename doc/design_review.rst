@@ -92,15 +92,15 @@ First review
      - No logic before the read register, which sits in the channel at the
        pins; the SRAM clock early by about 0.3 ns.
      - the final report's SRAM clock lines and the routed slack (record
-       Routing and the first sign-off). The SRAMs are clocked 0.51 to 0.57 ns
-       ahead of their read registers, more than the 0.3 ns aimed at, because
-       the tree's levels lie about 0.2 ns apart
+       Routing and the first sign-off, record SRAM clock trim and router
+       ECO). ``make check-reports`` fails on an advance outside 0.2 to 0.4 ns;
+       the SRAMs are clocked 0.284 to 0.345 ns ahead (run release)
    * - R10
      - The block used the whole IR-drop budget that the chip's grid shares.
      - medium
      - Grid designed for about 2%, limit kept at 3%, the figure in the
        integration notes.
-     - sign-off IR-drop report (0.06% on VDD, 0.05% on VSS, run full4) and
+     - sign-off IR-drop report (0.048% on VDD, 0.056% on VSS, run release) and
        the integration notes, which ask the chip to feed every TopMetal1 strap
    * - R11
      - North-edge pins spread over the SRAM stacks, where Metal1 to Metal4 are

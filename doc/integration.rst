@@ -46,8 +46,8 @@ Supplies
 VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
 60 um, which are the block's supply pins. TopMetal2 is left to the chip's
 grid. The sign-off's static analysis, with each rail fed at all 42 of its
-TopMetal1 pin shapes, gives 0.06% of drop on VDD and 0.05% on VSS at 122 mW
-(sign-off run full4 of runs/). A grid that feeds the block at fewer points adds its own drop and
+TopMetal1 pin shapes, gives 0.048% of drop on VDD and 0.056% on VSS at
+120.7 mW (sign-off run release of runs/). A grid that feeds the block at fewer points adds its own drop and
 the drop along the TopMetal1 straps, which the 3% limit of the block then
 has to cover, so the chip should feed every strap. The SRAMs' VDDARRAY! is
 joined to VDD inside the block.

@@ -74,9 +74,17 @@ the row names a sign-off run.
      - 0 after detailed routing
      - 0 (sign-off drc)
      - 1.602 and 1.201 of SRAM
+   * - `SRAM clock trim and router ECO <route-2.rst>`_, flow bf39ebd
+     - GDS, ``make signoff`` run release: SIGNOFF PASS, 9 of 9 parts
+     - +0.087 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0 after the router ECO
+     - 0 (sign-off drc)
+     - 1.602 and 1.201 of SRAM
 
-``signoff.csv`` holds the figures of the last whole sign-off run, which
-``signoff run --record`` writes.
+``signoff.csv`` holds the figures of the last whole sign-off run (release),
+which ``signoff run --record`` writes.
 
 The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
