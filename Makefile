@@ -115,7 +115,8 @@ check-floorplan: $(BUILD)/tcr_placed.def $(NETLIST)
 	python3 scripts/check_floorplan.py --def $< --netlist $(NETLIST) --config flow/config.mk \
 	  --pin-order flow/south_pins.txt
 
-# the check must fail on a placement with an upright lower SRAM, a cell in a halo and misplaced pins
+# the check must fail on a placement with an upright lower SRAM, a cell in a halo, misplaced pins, a core far too
+# large for its cells, no window region and no chains
 test-check-floorplan:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v \
@@ -124,6 +125,10 @@ test-check-floorplan:
 	  $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  keep-outs: 1 cells inside an SRAM" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  pins: 1 ports on the east or west edge" $(BUILD)/check_floorplan_bad.log
+	grep -q "FAIL  pins: the south edge holds exactly the 165 ports of the order file" $(BUILD)/check_floorplan_bad.log
+	grep -q "FAIL  outline: starting utilization 0.0349" $(BUILD)/check_floorplan_bad.log
+	grep -q "FAIL  window: region u_window defined" $(BUILD)/check_floorplan_bad.log
+	grep -q "FAIL  scan: chain 0 runs from scan_in\[0\] through 0 flops" $(BUILD)/check_floorplan_bad.log
 	@echo "check_floorplan fails on tests/cases/floorplan_bad.def as it should"
 
 # negative placed slack must stand in signoff/pending
