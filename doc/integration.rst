@@ -70,6 +70,9 @@ Hand-off
 ``tcr.spef``, the constraints of both modes, and ``tcr_slow.lib`` and
 ``tcr_fast.lib``. Each Liberty model is written in a session with its corner
 alone, from the functional constraints without their driving cells.
+``make signoff`` writes them as its last part, from the same layout that its
+sign-off run judged, so the views of a passing ``make signoff`` are the
+signed-off ones.
 
 Scan
 ----
