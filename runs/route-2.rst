@@ -108,6 +108,11 @@ The sign-off run ended:
    figures: ... cell_area_um2=1.8881e+06 power_mw=120.68 setup_slack_ns=0.086708 hold_slack_ns=0.0873
    SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+A stricter variant of the kit's antenna deck, in which a diode counts only
+where the metal under the check already joins it, was run once by hand on the
+GDS of this layout (33 minutes, not part of the flow or CI) and reported no
+violation.
+
 Not judged here, as before: the IR drop with the chip's real feed points and
 the kit's extra DRC rules. The SRAM read stage gave back the 0.2 ns of
 advance that the trim took; by the flow's extraction it stays above the
