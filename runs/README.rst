@@ -82,6 +82,15 @@ the row names a sign-off run.
      - 0 after the router ECO
      - 0 (sign-off drc)
      - 1.602 and 1.201 of SRAM
+   * - same layout, flow 5172ebe, release bars
+     - GDS, ``make signoff`` with ``--release``, run release-bars: SIGNOFF
+       PASS, 9 of 9 parts
+     - +0.087 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0 after the router ECO
+     - 0 (sign-off drc)
+     - 1.602 and 1.201 of SRAM
 
 ``signoff.csv`` holds the figures of the last whole sign-off run (release),
 which ``signoff run --record`` writes.
