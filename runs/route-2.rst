@@ -121,3 +121,17 @@ read path among its 20 worst. The worst sign-off setup path runs, as in run
 full3, from an SRAM read register to a BIST read register
 (``u_buffer.g_capture[3].rd_capture[12]`` to ``u_buffer.bist_rdata[12]``),
 and its slack moved by 1.4 ps.
+
+The same layout was judged again with the release bars, by
+``make signoff SIGNOFF_RUN=release-bars SIGNOFF_ARGS=--release`` with the
+checkout at commit 5172ebe, whose flow inputs match those of this run, so no
+stage ran again. Its figures equal the ones above, and it ended:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tcr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   pass  signoff-run
+   ...
+   pass  handoff
+   9 passed, 0 failed
