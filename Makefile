@@ -3,7 +3,7 @@ include tools/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
-  signoff signoff-run check-reports test-check-reports \
+  signoff signoff-run ir-sources check-reports test-check-reports \
   equivalence-routed scan-sim-routed handoff check-floorplan check-slack test-check-floorplan lock validate
 
 synth: $(NETLIST)
@@ -64,6 +64,10 @@ signoff: $(RESULTS)/6_final.gds
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/tcr.toml --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# feed points of the static ir-drop analysis, both ends of every TopMetal1 strap, from the routed grid
+ir-sources: $(RESULTS)/6_final.def
+	python3 scripts/ir_sources.py --def $< --out signoff/tcr.sources.toml
 
 # window region and lanes, read-path slack and the srams' clock advance, from the final report
 check-reports: $(RESULTS)/6_final.def

@@ -1,4 +1,4 @@
-include = "signoff/tcr.limits.toml"
+include = ["signoff/tcr.limits.toml", "signoff/tcr.sources.toml"]
 design = "design.json"
 
 # the flow's build folder, which a trial layout may name with -D flow=FOLDER
@@ -194,6 +194,6 @@ module = "tcr_timing_nco"
 text = ["if (lag > 8'sd41 && overruns != 16'hFFFF)"]
 reason = "at LANES = 2 the lag never exceeds 38: it starts at -3, a cycle that starts at or below 37 either places both chips, which advance at least floor(2 x 1.75) = 3 samples against at most 4 written, or stops below the band and ends at or below 6, and a cycle that starts at 38 skips and places both chips, which advance at least floor(3 x 1.75) = 5 samples"
 
-# the kit's extra rules, which a release of over 10,000 cells leaves out too, stay out of every run
+# the kit's extra rules as well, which a release of over 10,000 cells leaves out, at over an hour more
 [decks]
-extra_rules = false
+extra_rules = true
