@@ -100,8 +100,9 @@ First review
      - medium
      - Grid designed for about 2%, limit kept at 3%, the figure in the
        integration notes.
-     - sign-off IR-drop report (0.048% on VDD, 0.056% on VSS, run release) and
-       the integration notes, which ask the chip to feed every TopMetal1 strap
+     - sign-off IR-drop report with each TopMetal1 strap fed only at its two
+       ends (0.30% on VDD, 0.31% on VSS, run clean) and the integration notes,
+       which leave the rest of the budget to the chip
    * - R11
      - North-edge pins spread over the SRAM stacks, where Metal1 to Metal4 are
        blocked.

@@ -103,6 +103,15 @@ the chip. The Metal5 straps of the cell grid are 1.2 um wide and joined to
 the rails by single via stacks every 7.68 um; from 1.4 um on the kit asks two
 cuts of every via that lands on a wire.
 
+The grid is designed for about 2% of static drop, so that the chip's own grid
+keeps the rest of the 3% limit. The 42 TopMetal1 straps of each rail carry
+its current to the Metal5 straps. A strap is 1792 um long and 4 um wide, 448
+squares at 0.021 ohm per square or 9.4 ohm, and carries a 42nd of the block's
+100 mA, 2.4 mA. Fed only at both ends, it drops I R / 8 at its middle, 2.8 mV
+or 0.24% of 1.2 V. The sign-off's analysis feeds each strap at exactly those
+two points, as a TopMetal2 ring round the block would, and adds the drop in
+the lower grid to it (integration notes, Supplies).
+
 Scan
 ----
 

@@ -44,13 +44,25 @@ Supplies
 --------
 
 VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
-60 um, which are the block's supply pins. TopMetal2 is left to the chip's
-grid. The sign-off's static analysis, with each rail fed at all 42 of its
-TopMetal1 pin shapes, gives 0.048% of drop on VDD and 0.056% on VSS at
-120.7 mW (sign-off run release of runs/). A grid that feeds the block at fewer points adds its own drop and
-the drop along the TopMetal1 straps, which the 3% limit of the block then
-has to cover, so the chip should feed every strap. The SRAMs' VDDARRAY! is
-joined to VDD inside the block.
+60 um and running the full height of the core, which are the block's supply
+pins (42 for each rail). TopMetal2 is left to the chip's grid. The sign-off's
+static analysis feeds each strap only at its two ends, as a TopMetal2 ring
+round the block would, and reads 0.30% of drop on VDD (3.55 mV) and 0.31% on
+VSS (3.71 mV) at 120.7 mW (sign-off run clean of runs/). About 0.05% of that
+lies in the block's lower grid, which reads 0.048% and 0.056% with every
+strap fed along its whole length (run release), and the rest along the
+straps. A chip grid whose TopMetal2 straps cross the block feeds each strap
+at more points and drops less inside it. A budget of 3% at the cells
+therefore leaves at least 2.69% to the chip's grid up to the block's pins. The SRAMs' VDDARRAY! is joined to VDD inside the block.
+
+Fill and density
+----------------
+
+The block's GDS has no metal or active fill, and the kit's density rules have
+not been run on it. The chip's fill step must cover the block's area, as the
+kit's density windows span the block's edges. The sign-off ran the kit's
+DRC deck with its extra rules on the block and found no marker outside the
+SRAMs, whose layouts are the kit's and are not checked inside.
 
 Clocks and resets
 -----------------

@@ -92,8 +92,19 @@ the row names a sign-off run.
      - 0 (sign-off drc)
      - 1.602 and 1.201 of SRAM
 
-``signoff.csv`` holds the figures of the last whole sign-off run (release),
-which ``signoff run --record`` writes.
+   * - `Sign-off from a clean checkout <signoff-1.rst>`_, commit 0b9e38c
+     - GDS from an empty build folder, ``make signoff`` run clean: SIGNOFF
+       PASS, 9 of 9 parts, IR fed at strap ends, extra DRC rules
+     - +0.087 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0 after the router ECO
+     - 0 (sign-off drc, main and extra rules)
+     - 1.602 and 1.201 of SRAM
+
+``signoff.csv`` holds the figures of the sign-off run release, which
+``signoff run --record`` writes. Run clean gave the same figures, and its
+record check compared them.
 
 The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
