@@ -55,3 +55,8 @@ output_ns = [0.0, 3.5]
 [[goal]]
 figure = "bench_chips_per_cycle"
 min = 1.999
+
+# outline fixed at rtl freeze: 1.4:1 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4555000
