@@ -20,7 +20,8 @@ $(STAMPS)/$(1).sha: FORCE
 	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,tools/synth.tcl constraints/tcr_func.sdc design.json $(RTL_FILES)))
+# the file list comes from design.json, whose bench entries do not touch synthesis
+$(eval $(call content_stamp,synth,tools/synth.tcl constraints/tcr_func.sdc $(RTL_FILES)))
 
 # synthesis at the slow corner
 $(NETLIST): $(STAMPS)/synth.sha
