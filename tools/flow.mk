@@ -1,5 +1,7 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
+# the one warning that the hand-off checks' timer sessions may give, on a design linked without LEF
+TIMER_ALLOWED := LPN-0068
 THREADS ?= 8
 
 BUILD := build/flow
