@@ -3,8 +3,10 @@ include tools/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
-  signoff signoff-run ir-sources check-reports test-check-reports \
-  equivalence-routed scan-sim-routed handoff check-floorplan check-slack test-check-floorplan lock validate
+  signoff signoff-run ir-sources check-reports test-check-reports timing-report check-correlation \
+  test-check-correlation \
+  equivalence-routed scan-sim-routed handoff check-handoff test-check-handoff check-floorplan check-slack \
+  test-check-floorplan lock validate
 
 synth: $(NETLIST)
 
@@ -22,32 +24,158 @@ final: $(RESULTS)/6_final.def
 
 gds: $(RESULTS)/6_final.gds
 
-# hand-off views: GDS, LEF, netlist, SPEF, constraints and a timing model for each corner
+# parasitics of each corner from the final DEF, by the extractor that the sign-off runs
+# The router's own extraction reads the worst setup path 80 ps faster than the sign-off does, so the timing report
+# and the hand-off take these. The rules are nominal only, and the slow and fast corners read their capacitance
+# times 1.12 and 0.88, as the sign-off does.
+EXTRACT_EXE ?= openroad
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
+EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_MASTER).lef
+$(eval $(call content_stamp,extract,flow/extract.tcl))
+$(RESULTS)/6_final_slow.spef: $(RESULTS)/6_final.def $(STAMPS)/extract.sha
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$(RESULTS)/6_final_typ.spef \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  $(EXTRACT_EXE) -no_splash -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
+	  || (tail -5 $(LOGS)/6_extract.log; exit 1)
+	for corner in fast:0.88 slow:1.12; do \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(RESULTS)/6_final_typ.spef > $(RESULTS)/6_final_$${corner%:*}.spef; \
+	  grep -q "^\*C_UNIT $${corner#*:} PF$$" $(RESULTS)/6_final_$${corner%:*}.spef || exit 1; \
+	done
+$(RESULTS)/6_final_fast.spef: $(RESULTS)/6_final_slow.spef
+
+# final timing at each corner on those parasitics, one corner a session as at sign-off, with the window and clock
+# figures at the slow corner
+TIMING_REPORTS := $(BUILD)/timing_slow.log $(BUILD)/timing_fast.log
+$(eval $(call content_stamp,timing_report,flow/timing_report.tcl flow/clock_report.tcl flow/window_report.tcl \
+  constraints/tcr_func.sdc))
+$(BUILD)/timing_%.log: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef $(STAMPS)/timing_report.sha
+	REPORT_CORNER=$* REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final_$*.spef \
+	  REPORT_SDC=constraints/tcr_func.sdc SRAM_MASTER=$(SRAM_MASTER) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/timing_report.tcl > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+timing-report: $(TIMING_REPORTS)
+
+# the flow's final timing against the sign-off's, worst slack and worst 20 endpoints at each corner
+SIGNOFF_TIMING = $(SIGNOFF_OUT)/$(SIGNOFF_RUN)/timing/func
+check-correlation: $(TIMING_REPORTS)
+	python3 scripts/check_correlation.py --report $(TIMING_REPORTS) \
+	  --setup $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv
+
+# the check must fail on a flow that reads better than the sign-off, on an endpoint either side lacks and on a short
+# report
+test-check-correlation:
+	mkdir -p $(BUILD)
+	! python3 scripts/check_correlation.py --report tests/cases/correlation/timing_bad.log \
+	  --setup tests/cases/correlation/setup.tsv --hold tests/cases/correlation/hold.tsv \
+	  > $(BUILD)/check_correlation_bad.log
+	grep -q "^FAIL  setup: worst slack 0.120 ns in the flow, 0.087 ns at sign-off, +33 ps" $(BUILD)/check_correlation_bad.log
+	grep -q "^FAIL  setup: u_buffer.spare\$$_DFF_P_/D is not timed at sign-off" $(BUILD)/check_correlation_bad.log
+	grep -q "^FAIL  setup: u_timing.u_filter.integral\[3\]\$$_DFF_P_/D at 0.100 ns at sign-off is not among" \
+	  $(BUILD)/check_correlation_bad.log
+	grep -q "^FAIL  setup: worst 20 endpoints of each side read +33 to" $(BUILD)/check_correlation_bad.log
+	grep -q "^FAIL  hold: 19 endpoint lines in the final report, 20 expected" $(BUILD)/check_correlation_bad.log
+	! python3 scripts/check_correlation.py --report tests/cases/correlation/timing_bad.log \
+	  --setup tests/cases/correlation/missing.tsv --hold tests/cases/correlation/hold.tsv \
+	  > $(BUILD)/check_correlation_missing.log
+	grep -q "^FAIL  .*missing.tsv" $(BUILD)/check_correlation_missing.log
+	@echo "check_correlation fails on tests/cases/correlation as it should"
+
+# hand-off views: GDS, LEF, netlist, constraints, and the parasitics and a timing model of each corner
 # Each model is written in a session of its own with one corner loaded, from the constraints without their
 # driving cells, whose delay the model would otherwise count into every arc.
 HANDOFF := build/handoff
-handoff: $(RESULTS)/6_final.gds
+handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/tcr.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/tcr.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/tcr.spef
-	cp constraints/tcr_func.sdc constraints/tcr_shift.sdc $(HANDOFF)/
+	cp $(RESULTS)/6_final_slow.spef $(HANDOFF)/tcr_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(HANDOFF)/tcr_fast.spef
+	for mode in func shift; do \
+	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tcr_slow.spef \
+	  HANDOFF_MODE_SDC=constraints/tcr_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/tcr_$$mode.sdc SRAM_MASTER=$(SRAM_MASTER) \
+	  $(PNR_EXE) -exit -no_init flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
+	done
 	grep -v "set_driving_cell" constraints/tcr_func.sdc > $(HANDOFF)/model.sdc
 	for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF=$(RESULTS)/6_final.spef HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF=$(HANDOFF)/tcr_$$corner.spef HANDOFF_DIR=$(HANDOFF) \
 	  SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	  $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
 	done
 	rm $(HANDOFF)/model.sdc
 	ls $(HANDOFF)
 
+# hand-off views as an integrator reads them: each constraint file and model in a fresh timer session, the models at
+# the port budgets against the sign-off run's slack, and the abstract against the final DEF; every part runs
+HANDOFF_CHECK := $(BUILD)/handoff_check
+HANDOFF_TIMER = python3 scripts/check_handoff.py --timer "$(PNR_EXE) -exit -no_init" \
+  $(addprefix --allow ,$(TIMER_ALLOWED))
+check-handoff:
+	@failed=0; \
+	$(HANDOFF_TIMER) --script flow/check_sdc.tcl --out $(HANDOFF_CHECK) sdc --netlist $(HANDOFF)/tcr.v \
+	  --spef $(HANDOFF)/tcr_slow.spef $(HANDOFF)/tcr_func.sdc $(HANDOFF)/tcr_shift.sdc || failed=1; \
+	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(HANDOFF_CHECK) model --model $(HANDOFF)/tcr_slow.lib \
+	  --corner slow_1p08V_125C --check setup --signoff $(SIGNOFF_OUT)/$(SIGNOFF_RUN) || failed=1; \
+	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(HANDOFF_CHECK) model --model $(HANDOFF)/tcr_fast.lib \
+	  --corner fast_1p32V_m40C --check hold --signoff $(SIGNOFF_OUT)/$(SIGNOFF_RUN) || failed=1; \
+	python3 scripts/check_lef.py --lef $(HANDOFF)/tcr.lef --def $(RESULTS)/6_final.def || failed=1; \
+	[ $$failed -eq 0 ]
+
+# the checks must fail on constraints that source a missing file or name a missing port, on a model that loads with
+# warnings, leaves ports untimed and disagrees with the sign-off's slack, and on an abstract whose pins, supplies,
+# obstructions and layers differ from the DEF; and pass the small views that are right
+HANDOFF_CASES := tests/cases/handoff
+test-check-handoff:
+	mkdir -p $(BUILD)/handoff_bad
+	! $(HANDOFF_TIMER) --script flow/check_sdc.tcl --out $(BUILD)/handoff_bad sdc --netlist $(HANDOFF_CASES)/block.v \
+	  --spef $(HANDOFF_CASES)/block.spef $(HANDOFF_CASES)/source_missing.sdc $(HANDOFF_CASES)/unmatched.sdc \
+	  > $(BUILD)/handoff_bad/check_sdc.log
+	grep -q "^FAIL  source_missing.sdc: line 6 reads another file: source clock_arrival.tcl" \
+	  $(BUILD)/handoff_bad/check_sdc.log
+	grep -q "^FAIL  source_missing.sdc: reading stopped: .*clock_arrival.tcl" $(BUILD)/handoff_bad/check_sdc.log
+	grep -q "^FAIL  source_missing.sdc: check_setup finds .*input ports missing set_input_delay" \
+	  $(BUILD)/handoff_bad/check_sdc.log
+	grep -q "^FAIL  unmatched.sdc: constraints read with 3 warnings or errors, the first: .*smp_vald" \
+	  $(BUILD)/handoff_bad/check_sdc.log
+	grep -q "^FAIL  unmatched.sdc: check_setup finds .*output port missing set_output_delay" \
+	  $(BUILD)/handoff_bad/check_sdc.log
+	$(HANDOFF_TIMER) --script flow/check_sdc.tcl --out $(BUILD)/handoff_bad sdc --netlist $(HANDOFF_CASES)/block.v \
+	  --spef $(HANDOFF_CASES)/block.spef $(HANDOFF_CASES)/good.sdc > $(BUILD)/handoff_bad/check_sdc_good.log
+	! $(HANDOFF_TIMER) --script flow/check_model.tcl --out $(BUILD)/handoff_bad model \
+	  --model $(HANDOFF_CASES)/model_bad.lib --corner slow_1p08V_125C --check setup \
+	  --signoff $(HANDOFF_CASES)/signoff_run > $(BUILD)/handoff_bad/check_model.log
+	grep -q "^FAIL  model_bad.lib: loads in a fresh session with 4 warnings or errors, the first: .*cfg_clock" \
+	  $(BUILD)/handoff_bad/check_model.log
+	grep -q "^FAIL  setup at slow_1p08V_125C, chips: model 1.373 ns at chp_valid\[1\], sign-off 3.111 ns" \
+	  $(BUILD)/handoff_bad/check_model.log
+	grep -q "^FAIL  setup at slow_1p08V_125C, register port: 3 of 9 ports have no timed path in the model" \
+	  $(BUILD)/handoff_bad/check_model.log
+	grep -q "^FAIL  .*sta.tsv: unparsed slack line" $(BUILD)/handoff_bad/check_model.log
+	grep -q "^PASS  setup at slow_1p08V_125C, samples: model 3.248 ns" $(BUILD)/handoff_bad/check_model.log
+	! python3 scripts/check_lef.py --lef $(HANDOFF_CASES)/pins_bad.lef --def $(HANDOFF_CASES)/pins.def \
+	  > $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  pins: 1 of 6 DEF ports missing from the abstract (rst_n)" $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  pins: 1 abstract pins not in the DEF (scan_en)" $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  pins: 1 of 5 on another edge than in the DEF (smp_valid east, DEF south)" \
+	  $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  pins: 2 of 5 on other layers than in the DEF .*chp_valid Metal3, DEF Metal2" \
+	  $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  pins: 1 of 5 with a DEF shape outside the abstract's (clk " $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  supplies: VDD (POWER) has 2 shapes on Metal5" $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  obstruction: Metal4 covers 0.00% of the outline" $(BUILD)/handoff_bad/check_lef.log
+	grep -q "^FAIL  layers: TopMetal2 used by OBS" $(BUILD)/handoff_bad/check_lef.log
+	python3 scripts/check_lef.py --lef $(HANDOFF_CASES)/pins_good.lef --def $(HANDOFF_CASES)/pins.def \
+	  > $(BUILD)/handoff_bad/check_lef_good.log
+	@echo "the hand-off checks fail on the bad views of $(HANDOFF_CASES) and pass the good ones, as they should"
+
 # the sign-off: the layout from this checkout, the sign-off command on it, the project's own checks of the targets
 # that the command does not measure, and the hand-off views of the same layout; every part runs
 SIGNOFF_RUN ?= release
 SIGNOFF_ARGS ?=
-SIGNOFF_PARTS := signoff-run check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
-  reset-sim-netlist test-latency handoff
+SIGNOFF_PARTS := signoff-run check-correlation check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
+  reset-sim-netlist test-latency handoff check-handoff
 
 signoff: $(RESULTS)/6_final.gds
 	@passed=0; failed=0; \
@@ -70,8 +198,8 @@ ir-sources: $(RESULTS)/6_final.def
 	python3 scripts/ir_sources.py --def $< --out signoff/tcr.sources.toml
 
 # window region and lanes, read-path slack and the srams' clock advance, from the final report
-check-reports: $(RESULTS)/6_final.def
-	python3 scripts/check_reports.py --report $(LOGS)/6_report.log
+check-reports: $(BUILD)/timing_slow.log
+	python3 scripts/check_reports.py --report $<
 
 # the check must fail on a stray window cell, negative read slack, a distant lane and a late or missing sram
 test-check-reports:

@@ -4,7 +4,8 @@ PYTHON ?= python3
 TEST_JOBS ?= 4
 TEST_OUT := build/test
 TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-latency-limits reset-sim test-reset-sim \
-  test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports
+  test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports test-check-handoff \
+  test-check-correlation
 
 .PHONY: test $(TEST_PARTS)
 

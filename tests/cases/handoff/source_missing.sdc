@@ -1,0 +1,12 @@
+create_clock -name clk -period 7.843 [get_ports clk]
+set_clock_uncertainty -setup 0.24 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+source clock_arrival.tcl
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -max 3.1 [get_ports smp_valid]
+set_input_delay {*}$core -min 0.0 [get_ports smp_valid]
+set_input_delay {*}$core 0.0 [get_ports rst_n]
+set_output_delay {*}$core -max 3.5 [get_ports chp_valid]
+set_output_delay {*}$core -min 0.0 [get_ports chp_valid]
