@@ -76,6 +76,8 @@
       "+test=strobes",
       "+test=config",
       "+test=resets",
+      "+test=restarts",
+      "+test=closes",
       "+test=bist",
       "+test=intervals",
       "+test=limits",

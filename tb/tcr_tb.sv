@@ -27,6 +27,7 @@ module tcr_tb;
   localparam int OP_READ_EITHER = 14;
   localparam int OP_SETTLE = 15;
   localparam int OP_WATCHDOG = 16;
+  localparam int OP_RELEASE = 17;
 
   // expected chip kinds and stream flags
   localparam logic [3:0] EXACT = 4'd0;
@@ -40,6 +41,7 @@ module tcr_tb;
   localparam int EARLY_REQUEST = 4;
   localparam int AFTER_REQUEST = 8;
   localparam int SCAN_ENTRY = 16;
+  localparam int HOLD_CORE = 32;
   localparam int AFTER_RESET = 1;
   localparam int ACK_LIMIT = 64;
   localparam int ARM_RELATIVE = 32'h10000;
@@ -454,7 +456,7 @@ module tcr_tb;
   int resets_running = 0;
   longint unsigned core_release = 0;
 
-  task automatic pulse_core(int length_ns);
+  task automatic pulse_core(int length_ns, bit hold);
     real phase;
     // placed so that the release falls in mid-cycle
     phase = period_ns / 2.0 - (real'(length_ns) - period_ns * $floor(real'(length_ns) / period_ns));
@@ -463,7 +465,13 @@ module tcr_tb;
     @(posedge clk);
     #(phase);
     rst_n = 1'b0;
+    if (hold)
+      return;
     #(real'(length_ns));
+    release_core();
+  endtask
+
+  task automatic release_core();
     rst_n = 1'b1;
     core_release = now;
     // the core leaves reset at the second edge, so the sample of the first
@@ -514,7 +522,7 @@ module tcr_tb;
     end
     fork
       if (reset_core_ns > 0)
-        pulse_core(reset_core_ns);
+        pulse_core(reset_core_ns, (reset_flags & HOLD_CORE) != 0);
       if (reset_cfg_ns > 0)
         pulse_cfg(reset_cfg_ns, (reset_flags & EARLY_REQUEST) != 0, reset_read_address);
       if ((reset_flags & SCAN_ENTRY) != 0)
@@ -703,6 +711,24 @@ module tcr_tb;
             wait (resets_running == 0);
         end
         OP_SETTLE: wait (resets_running == 0);
+        OP_RELEASE: begin
+          wait_until(longint'(a), step);
+          @(posedge clk);
+          #(period_ns / 2.0);
+          release_core();
+          if ((d & EARLY_REQUEST) != 0) begin
+            // a read in the first cfg_clk cycle after the release, presented
+            // while cfg_clk is high to keep the port's input window
+            if (!cfg_clk) begin
+              @(posedge cfg_clk);
+              #(1.0);
+            end
+            cfg_req = 1'b1;
+            cfg_we = 1'b0;
+            cfg_addr = d[15:8];
+            early_request = 1'b1;
+          end
+        end
         OP_IDLE: repeat (int'(a)) @(negedge clk);
         OP_BIST: bist_step(int'(a), b, c, step);
         default: fail($sformatf("unknown program operation %0d at step %0d", code, step));
@@ -738,7 +764,7 @@ module tcr_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     fork
-      pulse_core(80);
+      pulse_core(80, 1'b0);
       pulse_cfg(80, 1'b0, 8'h0);
     join
     repeat (3) @(posedge cfg_clk);

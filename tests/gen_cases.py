@@ -36,6 +36,7 @@ OP_IDLE = 13
 OP_READ_EITHER = 14
 OP_SETTLE = 15
 OP_WATCHDOG = 16
+OP_RELEASE = 17
 
 # expected chip kinds
 EXACT = 0
@@ -69,6 +70,7 @@ NO_WAIT = 2
 EARLY_REQUEST = 4
 AFTER_REQUEST = 8
 SCAN_ENTRY = 16
+HOLD_CORE = 32
 AFTER_RESET = 1
 
 # the shortest reset of either pin, in ns, from the clocking reference
@@ -234,6 +236,19 @@ class Resets:
     def after_request(self, case, offset):
         """A core reset ``offset`` clk cycles after the next transfer is presented."""
         case.op(OP_RESET, offset, RESET_NS, 0, AFTER_REQUEST | NO_WAIT)
+
+    def hold_core(self, case, time):
+        """rst_n falls in bench cycle ``time`` + 1 and stays low until release_core."""
+        case.wait(time)
+        case.op(OP_RESET, time, RESET_NS, 0, HOLD_CORE)
+        case.time += 2
+
+    def release_core(self, case, time, early_read=None):
+        """rst_n rises in bench cycle ``time`` + 1; a staged stream starts two cycles later."""
+        case.wait(time)
+        case.op(OP_RELEASE, time, 0, 0, (EARLY_REQUEST if early_read is not None else 0) | ((early_read or 0) << 8))
+        case.time += 3
+        return time + 3
 
 
 def write_hex(path, values, digits):
@@ -1443,6 +1458,178 @@ def case_resets(registers, resets):
     return case
 
 
+def staged_stream(case, port, first=None):
+    """A stream that starts when the next core reset ends."""
+    first = case.stream(0, port, first)
+    case.program[-1] = (OP_STREAM, 0, first, len(port), AFTER_RESET)
+    return first
+
+
+def case_restarts(registers, resets):
+    case = Case("restarts")
+    stim = stimulus.generate(900, samples_per_chip=2.0, frequency=1e-5, phase=0.5, esn0_db=12,
+                             pl_len=16, pl_interval=200, first_block=60, seed=41)
+    port = stim.port()
+    frm_delay = 4
+    layout = {"pl_seq": stim.pl_seq, "pl_len": 16, "pl_interval": 200, "frm_delay": frm_delay}
+    base = tcr_model.Config(**layout)
+    probe = BenchModel(base).simulate(port[:600], extra=0)
+    grid = block_position(probe, stim, 0)
+    chip, offset = first_strobe_chip(base, port, grid, frm_delay, PASS_LATENCY, "restarts", begin=200)
+    config = tcr_model.Config(frm_offset=offset, **layout)
+    plan = StrobePlan(chip, PASS_LATENCY)
+    model, records, _ = plan_strobes(config, port, [plan], "restarts")
+    if [s.outcome for s in model.strobes] != ["start"] or len(model.blocks) < 4 or not model.blocks[0].first:
+        raise ValueError("restarts: the strobe does not lead to tracked blocks")
+    pilot_sanity(model, stim, "restarts")
+
+    # a core reset at the shortest length in each cycle of a block's
+    # measurement, from its last chip at K1 to its phase at the buffer and the
+    # release that follows: the first block, measured while synchronizing,
+    # and a tracked block that releases a segment. rst_n falls in the cycle
+    # given, and the run after the reset is the same stream from a clean state.
+    first_block = model.blocks[0].cycle
+    tracked_block = model.blocks[2].cycle
+    cuts = [first_block + k for k in range(0, 6)] + [tracked_block + k for k in range(0, 8)]
+    cut_port = port[:tracked_block + 40]
+    cut_model, cut_records, _ = plan_strobes(config, cut_port, [plan], "restarts")
+
+    start_case(case, config, registers)
+    start = case.time + 40
+    case.wait(start - 20)
+    # the whole stream is stored once, and each cut run drives its beginning
+    first = case.stream(start, port)
+    case.program[-1] = (OP_STREAM, start, first, len(cut_port), 0)
+    for number, cut in enumerate(cuts):
+        if number:
+            case.op(OP_ARM, plan.chip, plan.low, plan.high, frm_delay | ARM_RELATIVE)
+        else:
+            arm(case, start, plan, frm_delay)
+        case.expect(cut_records, cut_model.required(cut - SEGMENT_LATENCY[1] - 40))
+        if number + 1 < len(cuts):
+            staged_stream(case, cut_port, first)
+        else:
+            staged_stream(case, port, first)
+        reset_time = start + cut - 1
+        resets.core(case, reset_time)
+        start = reset_time + RESET_NS * 1000 // 7843 + 3
+    case.expect(records, model.required(len(port)))
+    case.op(OP_ARM, plan.chip, plan.low, plan.high, frm_delay | ARM_RELATIVE)
+    finish_case(case, model, start, len(port), registers, drain=600)
+    case.notes.append("core resets from cycles " + ", ".join(str(cut) for cut in cuts))
+
+    # the core held in reset, a configuration reset inside it with a read in
+    # its first cycle, and a read in the first cycle after the core's release
+    resets.hold_core(case, case.time + 20)
+    case.wait(case.time + 30)
+    state_address = registers.STATUS_FIELDS["st_state"][0]
+    held = registers.IN_RESET | registers.COMMIT_PENDING
+    resets.configuration(case, case.time, EARLY_REQUEST, early_read=state_address)
+    case.read_register(state_address, registers.CORE_RESET)
+    registers.expect_flags(case, held, held)
+    registers.configure(case, config, names=list(layout) + ["frm_offset"])
+    registers.commit(case)
+    registers.expect_flags(case, held, held)
+    staged_stream(case, port, first)
+    start = resets.release_core(case, case.time + 20, early_read=state_address)
+    case.read_either(state_address, registers.CORE_RESET, tcr_model.ACQUISITION, 0x3, core_reset=True)
+    case.expect(records, model.required(len(port)))
+    case.op(OP_ARM, plan.chip, plan.low, plan.high, frm_delay | ARM_RELATIVE)
+    finish_case(case, model, start, len(port), registers, drain=600)
+    registers.expect_flags(case, 0)
+    return case
+
+
+def one_chip_close(stim, layout, begin, block, latency, label):
+    """A start strobe, then an off-grid strobe decided on the second chip of
+    the segment after measured block ``block``, so that the closed segment
+    holds one chip. The input pauses right after that chip and the strobe
+    falls in the pause, so the decision takes the first chip after it
+    whatever the output latency."""
+    base = tcr_model.Config(**layout)
+    probe = BenchModel(base).simulate(stim.port()[:600], extra=0)
+    grid = block_position(probe, stim, 0)
+    chip, offset = first_strobe_chip(base, stim.port(), grid, layout["frm_delay"], PASS_LATENCY, label, begin=begin)
+    config = tcr_model.Config(frm_offset=offset, **layout)
+    first = StrobePlan(chip, PASS_LATENCY)
+    plain, _, _ = plan_strobes(config, stim.port(), [first], label)
+    segment_start = plain.blocks[block].last_index + 1
+    if plain.number_of(segment_start)[1] % 4 != 2 or plain.position(segment_start).lane != 1:
+        raise ValueError(f"{label}: the segment start is not in slot 2 of its word on lane 1")
+
+    # the pause that leaves the segment's first chip as the last one placed
+    gap = 170
+    placed = plain.position(segment_start).nco_cycle
+    port = None
+    for gap_at in range(placed - 8, placed + 8):
+        paused = with_gap(stim.port(), gap_at, gap)
+        model = BenchModel(config).simulate(paused, strobes=strobe_list([first], config, [first.middle]))
+        if max(p.index for p in model.positions if p.nco_cycle < gap_at + gap - 10) == segment_start:
+            port = paused
+            break
+    if port is None:
+        raise ValueError(f"{label}: no pause ends the input after the segment's first chip")
+
+    # off the grid, on the first chip of the block or of the segment shown before
+    shown = model.blocks[block].last_index - layout["pl_len"] + 1 if block == 0 else model.blocks[block - 1].last_index + 1
+    close = StrobePlan(shown, latency)
+    plans = [first, close]
+    model, records, _ = plan_strobes(config, port, plans, label)
+    strobes = model.strobes
+    if [s.outcome for s in strobes] != ["start", "offgrid"] or strobes[1].decision_index != segment_start + 1:
+        raise ValueError(f"{label}: strobes {[s.outcome for s in strobes]}, decided on {strobes[1].decision_index}")
+    closed = [o.index for o in model.outputs if o.segment is not None and model.segments[o.segment].closed]
+    if closed != [segment_start] or model.number_of(segment_start)[1] % 4 != 2:
+        raise ValueError(f"{label}: the closed segment holds chips {closed}")
+    pilot_sanity(model, stim, label, before=segment_start)
+    return config, port, plans, model, records, segment_start
+
+
+def case_closes(registers, resets):
+    """One-chip closed segments in slot 0 of their pair and slot 2 of their
+    word: one that follows a tracked segment, and one that is the first
+    segment after a start strobe, after a core reset.
+
+    The input runs a little above 2.0 samples per chip, so that some cycles
+    place one chip and a segment can start on lane 1 with an even ring
+    address.
+    """
+    case = Case("closes")
+    ratio = 2.01
+    stim = stimulus.generate(1400, samples_per_chip=ratio, frequency=1e-5, phase=0.3, esn0_db=12,
+                             pl_len=16, pl_interval=200, first_block=63, seed=43)
+    frm_delay = 3
+    layout = {"pl_seq": stim.pl_seq, "pl_len": 16, "pl_interval": 200, "tl_t_nom": round(ratio * 2**20),
+              "frm_delay": frm_delay}
+
+    config, port, plans, model, records, segment_start = one_chip_close(stim, layout, 200, 2, SEGMENT_LATENCY,
+                                                                        "closes")
+    start_case(case, config, registers)
+    start = case.time + 40
+    case.wait(start - 20)
+    case.stream(start, port)
+    case.expect(records, model.required(len(port)))
+    for plan in plans:
+        arm(case, start, plan, frm_delay)
+    finish_case(case, model, start, len(port), registers, drain=600)
+    case.notes.append(f"one-chip segments at chip {segment_start}")
+
+    config, port, plans, model, records, segment_start = one_chip_close(stim, layout, 320, 0, PASS_LATENCY,
+                                                                        "closes")
+    registers.configure(case, config, names=["frm_offset"])
+    registers.commit(case, at_strobe=False)
+    resets.core(case, case.time + 20)
+    start = case.time + 60
+    case.wait(start - 20)
+    case.stream(start, port)
+    case.expect(records, model.required(len(port)))
+    for plan in plans:
+        arm(case, start, plan, frm_delay)
+    finish_case(case, model, start, len(port), registers, drain=600)
+    case.notes[-1] += f" and {segment_start}"
+    return case
+
+
 def ahead_strobe_chip(config, port, grid, frm_delay, latency, label, begin=400):
     """A chip to strobe on in acquisition, and F, so that F is the block start
     one or two positions before the earliest decision chip m."""
@@ -1619,6 +1806,8 @@ BUILDERS = {
     "strobes": lambda r, s, b: case_strobes(r),
     "config": lambda r, s, b: case_config(r, s),
     "resets": lambda r, s, b: case_resets(r, s),
+    "restarts": lambda r, s, b: case_restarts(r, s),
+    "closes": lambda r, s, b: case_closes(r, s),
     "bist": lambda r, s, b: case_bist(r, b),
     "intervals": lambda r, s, b: case_intervals(r, s),
     "limits": lambda r, s, b: case_limits(r, s),
