@@ -153,8 +153,11 @@ Routing
 Signals are routed on Metal1 to Metal5, with a quarter of every layer's
 tracks held back from global routing for the detailed router. Timing is
 repaired once more on the routed layout with extracted parasitics, aiming
-0.6 ns past zero, since the sign-off reads the slow corner's wire capacitance
-1.12 times higher than the flow's extraction. A router violation that is left
+0.6 ns past zero on the flow's own extraction, which reads the worst paths
+about 0.5 ns better than the sign-off (runs, Extraction correlation and fill
+margin). This repair also keeps 1.5% of the period, and 15% more wire
+capacitance near the target, in hand for the chip's fill, which leaves about
+0.5 ns of setup slack at the slow corner on the sign-off's parasitics. A router violation that is left
 after that is closed by an ECO on the routed database
 (``flow/route_eco.tcl``): the cells that the violation names move off their
 sites to the nearest free ones, with every other cell locked, and their nets

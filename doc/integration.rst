@@ -1,6 +1,196 @@
 Integration notes
 =================
 
+The block is one flat macro of 2510.40 by 1814.40 um with its signal pins on
+the north and south edges (Metal2 and Metal3) and its supply pins on
+TopMetal1. It is timed at 127.5 MHz on ``clk`` and 50 MHz on ``cfg_clk`` at
+the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). This
+page gives what the block assumes of the chip and what was not checked. Each
+figure names the run that made it. Run ``fill`` signed off the layout of
+release 1.0, and run ``release-1`` built and signed it off again from an
+empty build folder (runs of this repository, Release 1.0).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout to ``build/handoff``,
+and ``make signoff`` writes them as one of its parts from the layout that its
+sign-off run judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``tcr.gds``
+     - layout with the kit's cells and the SRAMs merged, no fill
+   * - ``tcr.lef``
+     - abstract: every pin on the edge and layer of the final DEF, VDD and
+       VSS on TopMetal1, obstructions over Metal1 to TopMetal1, nothing on
+       TopMetal2
+   * - ``tcr.v``
+     - routed netlist with its eight scan chains and the antenna diodes,
+       without fill and decap cells
+   * - ``tcr_func.sdc``, ``tcr_shift.sdc``
+     - constraints of each mode, read without any other file
+   * - ``tcr_slow.spef``, ``tcr_fast.spef``
+     - parasitics of each corner, max RC at slow and min RC at fast
+   * - ``tcr_slow.lib``, ``tcr_fast.lib``
+     - timing models of the functional mode at each corner
+
+``make check-handoff`` reads the views as an integrator's timer would. Each
+constraint file is read in a fresh session with only the netlist, the slow
+parasitics and the kit's Liberty, and must give no warning, no unmatched name
+and no ``check_setup`` finding. Each model is loaded alone and timed at the
+block's budgets against the sign-off's port slack, and the abstract is held
+to the final DEF.
+
+Constraints
+-----------
+
+The constraints of the hand-off are written from the final database after the
+project's constraints of each mode have been read with the tree built. Every
+port budget is then a delay against a register's clock pin
+(``-reference_pin``), the register whose arrival lies nearest the mean of all
+registers of that clock, so the budgets count from the mean arrival as the
+block's specification states them. The register is chosen at the slow corner
+(``u_window.g_group[4].group_entry[39]`` for ``clk``,
+``u_regs.committed_cl_f_init[22]`` for ``cfg_clk``). At the fast corner its
+clock arrives 9 ps and 3 ps before that corner's mean, which moves port hold
+by about as much against the sign-off, which chooses at each corner. The files are flat, one line per port
+bit, and keep every exception, case analysis, derate, load and driving cell,
+but not the reasons, which are in the project's constraints.
+
+Parasitics and models
+---------------------
+
+The parasitics come from the extractor that the sign-off runs, on the final
+DEF. Its rules are nominal only, so the slow file scales their capacitance by
+1.12 and the fast file by 0.88 (``*C_UNIT``), as the sign-off does. Each
+Liberty model is written in a session with its corner alone, from its own
+corner's parasitics and the Liberty that the sign-off reads, and from the
+functional constraints without their driving cells, whose delay would
+otherwise enter every arc. The models carry the clock tree inside the block,
+so they must be timed with propagated clocks, and their arcs are nominal, so
+the chip's derates apply to them.
+
+At the block's budgets, counted from the sign-off's mean arrivals, the
+models' worst port slack lies within 0.2 ns of the sign-off's for each group
+of ports (run ``fill``, ``make check-handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, ports
+     - Sign-off
+     - Model
+   * - setup, slow, samples
+     - 1.128 ns
+     - 1.218 ns
+   * - setup, slow, chips
+     - 3.114 ns
+     - 2.999 ns
+   * - setup, slow, register port
+     - 2.038 ns
+     - 2.099 ns
+   * - hold, fast, samples
+     - 0.115 ns
+     - 0.158 ns
+   * - hold, fast, chips
+     - 0.145 ns
+     - 0.103 ns
+   * - hold, fast, register port
+     - 0.353 ns
+     - 0.340 ns
+
+The differences come from the timer that writes the models, which refers the
+chips' output timing to the reference register's late clock arrival where the
+sign-off takes its early one, and from the model's arcs, which sum the tree
+and the data path at one slew. The models leave out the shift mode, and the
+crossing exceptions between ``clk`` and ``cfg_clk``, which the timer does not
+write into a model. The kit's Liberty in ``libs.ref`` is a later revision
+than the copy that the flow and the sign-off read, and it moves the register
+port's setup by about 0.3 ns, so a chip that times the block flat should use
+the same copy or check those paths again.
+
+Clocks
+------
+
+The tree's insertion delay to the registers on port paths, and their spread,
+are given for the chip's clock balancing (final timing report,
+``make timing-report``, on the layout of run ``fill``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Insertion
+     - Mean
+     - Largest offset from the mean
+   * - ``clk``, slow
+     - 2.141 to 2.350 ns
+     - 2.229 ns
+     - 0.121 ns
+   * - ``clk``, fast
+     - 0.939 to 1.027 ns
+     - 0.979 ns
+     - 0.047 ns
+   * - ``cfg_clk``, slow
+     - 1.091 to 1.130 ns
+     - 1.104 ns
+     - 0.026 ns
+   * - ``cfg_clk``, fast
+     - 0.452 to 0.478 ns
+     - 0.463 ns
+     - 0.015 ns
+
+Over all registers the sign-off measures a mean arrival of 2.108 ns for
+``clk`` and 1.052 ns for ``cfg_clk`` at the slow corner, and 0.936 and
+0.441 ns at the fast corner, and the port budgets count from these (run
+``fill``). ``clk``
+and ``cfg_clk`` are asynchronous to each other.
+
+Resets
+------
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
+a synchronizer in each domain. Each must stay low for at least 80 ns with
+both clocks running (Clocking reference, Reset length), and ``scan_mode`` may
+change only while both are low.
+
+Supplies
+--------
+
+VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
+60 um and running the full height of the core, which are the block's supply
+pins (42 for each rail). TopMetal2 is left to the chip's grid. The sign-off's
+static analysis feeds each strap only at its two ends, as a TopMetal2 ring
+round the block would, and reads 0.30% of drop on VDD (3.56 mV) and on VSS
+(3.60 mV) at 120.8 mW (run ``fill``). The chip must reach both ends of
+every strap, or cross the straps with its own TopMetal2 grid. Fed at one end
+only, a strap of 9.4 ohm carrying 2.4 mA would drop about four times as much
+along its length, about 11 mV or 0.9% (an estimate from the floorplan
+reference, Power grid, not run). A budget of 3% at the cells leaves at least
+2.69% to the chip's grid up to the block's pins when both ends are fed. The
+SRAMs' VDDARRAY! is joined to VDD inside the block.
+
+Fill and density
+----------------
+
+The block's GDS has no metal or active fill, and the kit's density rules have
+not been run on it. The chip's fill must cover the block, since the kit's
+density windows span its edges. The routed repair kept a share of the period
+and 15% more wire capacitance in hand for it. On the sign-off's parasitics,
+the slow corner's setup slack of +0.507 ns (run ``fill``) falls to
++0.417 ns with 5% more wire capacitance, +0.284 ns with 10% and +0.043 ns
+with 15% (runs of this repository, Extraction correlation and fill margin). Fill that adds more than
+15% to the wire capacitance of the block's nets on Metal1 to Metal5 is not
+covered, and the chip must then time the block with its fill extracted.
+Whether the kit allows fill over its SRAMs, whose layouts are black boxes in
+the sign-off, was not checked. The sign-off ran the kit's DRC deck with its
+extra rules and found no marker outside the SRAMs.
+
 South-edge pin order
 --------------------
 
@@ -40,56 +230,35 @@ edge, and the chip bits under the output stage in the east part, at a pitch
 of 2.4 um on Metal2. A change of either neighbour's bus order is made in the
 file and nowhere else.
 
-Supplies
---------
-
-VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
-60 um and running the full height of the core, which are the block's supply
-pins (42 for each rail). TopMetal2 is left to the chip's grid. The sign-off's
-static analysis feeds each strap only at its two ends, as a TopMetal2 ring
-round the block would, and reads 0.30% of drop on VDD (3.55 mV) and 0.31% on
-VSS (3.71 mV) at 120.7 mW (sign-off run clean of runs/). About 0.05% of that
-lies in the block's lower grid, which reads 0.048% and 0.056% with every
-strap fed along its whole length (run release), and the rest along the
-straps. A chip grid whose TopMetal2 straps cross the block feeds each strap
-at more points and drops less inside it. A budget of 3% at the cells
-therefore leaves at least 2.69% to the chip's grid up to the block's pins. The SRAMs' VDDARRAY! is joined to VDD inside the block.
-
-Fill and density
-----------------
-
-The block's GDS has no metal or active fill, and the kit's density rules have
-not been run on it. The chip's fill step must cover the block's area, as the
-kit's density windows span the block's edges. The sign-off ran the kit's
-DRC deck with its extra rules on the block and found no marker outside the
-SRAMs, whose layouts are the kit's and are not checked inside.
-
-Clocks and resets
------------------
-
-``clk`` reaches its registers after 1.9 to 2.2 ns of tree at the slow corner
-and ``cfg_clk`` after about 0.85 ns, with the block's port budgets counted from
-the mean arrival at the registers on port paths. The Liberty models in the
-hand-off carry these insertion delays. ``rst_n`` and ``cfg_rst_n`` are
-asserted asynchronously, and each must stay low for at least 80 ns
-(Clocking reference, Reset length).
-
-Hand-off
---------
-
-``make handoff`` writes the views of the final layout to ``build/handoff``:
-``tcr.gds``, ``tcr.lef``, the routed netlist ``tcr.v`` with its scan chains,
-``tcr.spef``, the constraints of both modes, and ``tcr_slow.lib`` and
-``tcr_fast.lib``. Each Liberty model is written in a session with its corner
-alone, from the functional constraints without their driving cells.
-``make signoff`` writes them as its last part, from the same layout that its
-sign-off run judged, so the views of a passing ``make signoff`` are the
-signed-off ones.
-
 Scan
 ----
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on
-``clk`` and chain 7 on ``cfg_clk``. ``scan_mode`` high opens every clock gate
-and takes each reset straight from its pin, and ``scan_en`` high shifts. Both
-clocks run at 25 MHz in shift.
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold
+the ``clk`` flops, 1,278 or 1,279 each, and chain 7 the 524 ``cfg_clk``
+flops, so no chain mixes clocks. ``scan_mode`` high opens every clock gate
+through its test pin and takes each reset straight from its pin, and
+``scan_en`` high shifts. In shift both clocks run at 25 MHz, and the scan
+ports have budgets of half that period (``tcr_shift.sdc``). In application
+``scan_mode`` is low, and ``scan_en`` has an input budget of 1.0 ns on
+``clk``, since its own tree to every flop takes most of the period.
+``make scan-sim-routed`` shifts a pattern through every chain of the routed
+netlist.
+
+SRAM BIST port
+--------------
+
+The eight SRAMs are reached for test through the BIST port on ``clk``
+(``bist_en``, ``bist_bank``, ``bist_addr``, ``bist_wen``, ``bist_ren``,
+``bist_wdata``, ``bist_rdata``), with input and output budgets of 3.9 ns.
+``bist_en`` discards the buffer's contents, and the first access may be made
+in the fourth cycle with it high. A read returns its data on ``bist_rdata``
+from the fourth cycle after it (Interface reference, SRAM BIST port). The
+port's read-data paths are the block's worst setup paths.
+
+Not checked
+-----------
+
+The models leave out the shift mode, and the chip times scan shift on the
+netlist. Power is the sign-off's static figure from a simulation without
+cell delays, so glitch power is left out. The sign-off reads the SRAMs as
+black boxes in DRC and LVS, and leaves density unchecked.

@@ -150,7 +150,8 @@ Scan
 
 ``scan_mode`` is low in application. In scan shift both clocks run at 25 MHz
 and the scan ports have budgets of half that period. In application
-``scan_en`` has a budget of 3.9 ns on ``clk``. ``scan_mode`` may change only
+``scan_en`` has an input budget of 1.0 ns on ``clk``, since its own tree to
+every flop takes most of the period. ``scan_mode`` may change only
 while both resets are asserted. ``scan_out`` is driven low in the RTL and by
 the chains once they are stitched in the layout.
 

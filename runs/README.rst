@@ -101,10 +101,19 @@ the row names a sign-off run.
      - 0 after the router ECO
      - 0 (sign-off drc, main and extra rules)
      - 1.602 and 1.201 of SRAM
+   * - `Extraction correlation and fill margin <correlation-1.rst>`_,
+       commit 588701d
+     - GDS, ``make signoff`` run fill: SIGNOFF PASS, 11 of 11 parts
+     - +0.507 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0 after the router ECO
+     - 0 (sign-off drc, main and extra rules)
+     - 1.602 and 1.201 of SRAM
 
-``signoff.csv`` holds the figures of the sign-off run release, which
-``signoff run --record`` writes. Run clean gave the same figures, and its
-record check compared them.
+``signoff.csv`` holds the figures of the sign-off run fill, which
+``signoff run --record`` wrote. The record check of a later run compares its
+figures with them.
 
 The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
