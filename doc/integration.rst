@@ -6,9 +6,10 @@ the north and south edges (Metal2 and Metal3) and its supply pins on
 TopMetal1. It is timed at 127.5 MHz on ``clk`` and 50 MHz on ``cfg_clk`` at
 the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). This
 page gives what the block assumes of the chip and what was not checked. Each
-figure names the run that made it. Run ``fill`` signed off the layout of
-release 1.0, and run ``release-1`` built and signed it off again from an
-empty build folder (runs of this repository, Release 1.0).
+figure names the run that made it. Release 1.0 is signed off by run
+``release-1``, which built the layout and these views from an empty build
+folder; run ``fill`` signed off the same layout earlier with the same
+figures (runs of this repository, Release 1.0).
 
 Hand-off views
 --------------
@@ -57,10 +58,11 @@ registers of that clock, so the budgets count from the mean arrival as the
 block's specification states them. The register is chosen at the slow corner
 (``u_window.g_group[4].group_entry[39]`` for ``clk``,
 ``u_regs.committed_cl_f_init[22]`` for ``cfg_clk``). At the fast corner its
-clock arrives 9 ps and 3 ps before that corner's mean, which moves port hold
-by about as much against the sign-off, which chooses at each corner. The files are flat, one line per port
-bit, and keep every exception, case analysis, derate, load and driving cell,
-but not the reasons, which are in the project's constraints.
+clock arrives 9 ps and 3 ps before that corner's mean, which moves port hold by
+about as much against the sign-off, which chooses at each corner. The files are
+flat, one line per port bit, and keep every exception, case analysis, derate,
+load and driving cell, but not the reasons, which are in the project's
+constraints.
 
 Parasitics and models
 ---------------------
@@ -77,7 +79,7 @@ the chip's derates apply to them.
 
 At the block's budgets, counted from the sign-off's mean arrivals, the
 models' worst port slack lies within 0.2 ns of the sign-off's for each group
-of ports (run ``fill``, ``make check-handoff``):
+of ports (run ``release-1``, ``make check-handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +121,7 @@ Clocks
 
 The tree's insertion delay to the registers on port paths, and their spread,
 are given for the chip's clock balancing (final timing report,
-``make timing-report``, on the layout of run ``fill``):
+``make timing-report``, on the layout of run ``release-1``):
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +150,7 @@ are given for the chip's clock balancing (final timing report,
 Over all registers the sign-off measures a mean arrival of 2.108 ns for
 ``clk`` and 1.052 ns for ``cfg_clk`` at the slow corner, and 0.936 and
 0.441 ns at the fast corner, and the port budgets count from these (run
-``fill``). ``clk``
-and ``cfg_clk`` are asynchronous to each other.
+``release-1``). ``clk`` and ``cfg_clk`` are asynchronous to each other.
 
 Resets
 ------
@@ -167,7 +168,7 @@ VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
 pins (42 for each rail). TopMetal2 is left to the chip's grid. The sign-off's
 static analysis feeds each strap only at its two ends, as a TopMetal2 ring
 round the block would, and reads 0.30% of drop on VDD (3.56 mV) and on VSS
-(3.60 mV) at 120.8 mW (run ``fill``). The chip must reach both ends of
+(3.60 mV) at 120.8 mW (run ``release-1``). The chip must reach both ends of
 every strap, or cross the straps with its own TopMetal2 grid. Fed at one end
 only, a strap of 9.4 ohm carrying 2.4 mA would drop about four times as much
 along its length, about 11 mV or 0.9% (an estimate from the floorplan
@@ -181,15 +182,16 @@ Fill and density
 The block's GDS has no metal or active fill, and the kit's density rules have
 not been run on it. The chip's fill must cover the block, since the kit's
 density windows span its edges. The routed repair kept a share of the period
-and 15% more wire capacitance in hand for it. On the sign-off's parasitics,
-the slow corner's setup slack of +0.507 ns (run ``fill``) falls to
-+0.417 ns with 5% more wire capacitance, +0.284 ns with 10% and +0.043 ns
-with 15% (runs of this repository, Extraction correlation and fill margin). Fill that adds more than
-15% to the wire capacitance of the block's nets on Metal1 to Metal5 is not
-covered, and the chip must then time the block with its fill extracted.
-Whether the kit allows fill over its SRAMs, whose layouts are black boxes in
-the sign-off, was not checked. The sign-off ran the kit's DRC deck with its
-extra rules and found no marker outside the SRAMs.
+and 15% more wire capacitance in hand for it. On the sign-off's parasitics, the
+slow corner's setup slack of +0.507 ns (run ``release-1``) falls to +0.417 ns
+with 5% more wire capacitance, +0.284 ns with 10% and +0.043 ns with 15% (runs
+of this repository, Extraction correlation and fill margin, on the layout of
+run ``fill``). Fill that adds more than 15% to the wire capacitance of the
+block's nets on Metal1 to Metal5 is not covered, and the chip must then time
+the block with its fill extracted. Whether the kit allows fill over its SRAMs,
+whose layouts are black boxes in the sign-off, was not checked. The sign-off
+ran the kit's DRC deck with its extra rules and found no marker outside the
+SRAMs.
 
 South-edge pin order
 --------------------

@@ -110,6 +110,15 @@ the row names a sign-off run.
      - 0 after the router ECO
      - 0 (sign-off drc, main and extra rules)
      - 1.602 and 1.201 of SRAM
+   * - `Release 1.0 <release-1.rst>`_, commit 6f7614b
+     - GDS from an empty build folder in a fresh clone, ``make signoff`` run
+       release-1: SIGNOFF PASS, 11 of 11 parts, same layout as run fill
+     - +0.507 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0 after the router ECO
+     - 0 (sign-off drc, main and extra rules)
+     - 1.602 and 1.201 of SRAM
 
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
