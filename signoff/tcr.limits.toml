@@ -60,3 +60,7 @@ min = 1.999
 [[goal]]
 figure = "die_area_um2"
 max = 4555000
+
+# the block is handed off with its own fill, held to the kit's density rules
+[decks]
+density = true
