@@ -93,7 +93,8 @@ Both resets
 Both domains return to their reset values. When both are out of reset the core
 loads the committed copy, which now holds the reset values, and ``STATUS``
 reads 0 once it has done so. The order in which the two resets rise does not
-matter.
+change the set that the core loads. It does change what ``STATUS`` reads until
+the load has ended, as the Interface reference gives under Overlapping resets.
 
 Reset length
 ~~~~~~~~~~~~
@@ -112,7 +113,10 @@ the reset lasts.
 
 After ``cfg_rst_n`` rises, the port begins a transfer at the third
 ``cfg_clk`` edge at the earliest. A request already present then is served
-normally, and so is one that arrives in the first cycle after that.
+normally, and so is one that arrives in the first cycle after that. If
+``rst_n`` is still low at that edge, a read of a core status register in
+either of these two transfers is acknowledged at the fifth edge, and
+``CORE_RESET`` reads 0 in both (Interface reference, Overlapping resets).
 
 Crossings
 ---------
