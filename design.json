@@ -81,7 +81,8 @@
       "+test=bist",
       "+test=intervals",
       "+test=limits",
-      "+test=skipped"
+      "+test=skipped",
+      "+test=overlaps"
     ]
   },
   "spec": "doc/specification.rst",

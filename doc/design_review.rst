@@ -55,8 +55,8 @@ First review
      - Four-phase handshakes resetting to idle, resets synchronized into the
        other domain, defined answers while the core is in reset, reload of the
        committed set.
-     - register unit bench (resets swept across a transfer) and bench run
-       ``resets``
+     - register unit bench (resets swept across a transfer) and bench runs
+       ``resets`` and ``overlaps``
    * - R5
      - Multi-register changes took effect one register at a time, and an
        out-of-range interval was accepted.

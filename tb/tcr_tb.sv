@@ -28,6 +28,7 @@ module tcr_tb;
   localparam int OP_SETTLE = 15;
   localparam int OP_WATCHDOG = 16;
   localparam int OP_RELEASE = 17;
+  localparam int OP_OVERLAP = 18;
 
   // expected chip kinds and stream flags
   localparam logic [3:0] EXACT = 4'd0;
@@ -50,6 +51,7 @@ module tcr_tb;
   localparam logic [7:0] COMMIT_ADDRESS = 8'h10;
   localparam logic [7:0] STATUS_FIRST = 8'h20;
   localparam logic [7:0] STATUS_LAST = 8'h28;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h11;
 
   // cfg_clk runs at 20 ns from a start 3.7 ns after clk's, so the phase
   // between the clocks moves through every value in a run
@@ -531,6 +533,211 @@ module tcr_tb;
     resets_running--;
   end
 
+  // overlapping resets: rst_n and cfg_rst_n low together and released in a
+  // given order, with STATUS read at every transfer from the first one
+  localparam int FIRST_AT_FOUR = 1;
+  localparam int STATE_READ_FIRST = 2;
+  localparam int CORE_RAN = 4;
+  localparam int CORE_WAITED = 8;
+  localparam int OVERLAP_EDGES = 48;
+  localparam real RESET_MIN_NS = 80.0;
+  localparam real RACE_NS = 0.5;
+  localparam real SHIFT_STEP_NS = 0.37;
+  localparam int SHIFT_TRIES = 320;
+  localparam logic [31:0] CORE_RESET_WORD = 32'h8000_0000;
+
+  // STATUS at the first two transfers after a configuration reset
+  logic [31:0] release_status;
+
+  realtime clk_times [2] = '{0.0, 0.0};
+  realtime cfg_times [2] = '{0.0, 0.0};
+
+  always @(posedge clk)
+    clk_times = '{clk_times[1], $realtime};
+
+  always @(posedge cfg_clk)
+    cfg_times = '{cfg_times[1], $realtime};
+
+  // the count-th edge after a time, and the distance to the nearest edge
+  function automatic realtime edge_after(realtime moment, realtime edges [2], int count);
+    real period;
+    period = edges[1] - edges[0];
+    return edges[1] + period * ($floor((moment - edges[1]) / period) + real'(count));
+  endfunction
+
+  function automatic real edge_distance(realtime moment, realtime edges [2]);
+    real period;
+    real phase;
+    period = edges[1] - edges[0];
+    phase = moment - edges[1] - period * $floor((moment - edges[1]) / period);
+    return phase < period - phase ? phase : period - phase;
+  endfunction
+
+  task automatic overlap(int core_ps, int gap_ps, int shift_ps, int flags, int step);
+    real core_ns;
+    real core_fall;
+    real cfg_fall;
+    real shift;
+    realtime start;
+    realtime core_rise;
+    realtime cfg_rise;
+    realtime core_sample;
+    realtime cfg_leaves;
+    realtime sample_seen;
+    logic core_pin [OVERLAP_EDGES + 1];
+    int begin_edge;
+    int first_edge;
+    bit found;
+    bit ran;
+    bit done;
+    bit acked;
+    bit pending_cleared;
+    bit seen_cleared;
+    string trace;
+    string order;
+
+    core_ns = real'(core_ps) / 1000.0;
+    core_fall = 0.0;
+    cfg_fall = core_ns + real'(gap_ps) / 1000.0 - RESET_MIN_NS;
+    if (cfg_fall < 0.0) begin
+      core_fall = -cfg_fall;
+      cfg_fall = 0.0;
+    end
+    first_edge = (flags & FIRST_AT_FOUR) != 0 ? 4 : 3;
+    done = 1'b0;
+    pending_cleared = 1'b0;
+    seen_cleared = 1'b0;
+    trace = "";
+
+    // move the start until no release falls within RACE_NS of an edge that
+    // samples it, and the core's first sample after its release falls on the
+    // side of the configuration release that the program asks for
+    @(posedge clk);
+    start = $realtime;
+    found = 1'b0;
+    for (int k = 0; k < SHIFT_TRIES && !found; k++) begin
+      shift = real'(shift_ps) / 1000.0 + SHIFT_STEP_NS * real'(k);
+      core_rise = start + shift + core_fall + core_ns;
+      cfg_rise = start + shift + cfg_fall + RESET_MIN_NS;
+      core_sample = edge_after(core_rise, clk_times, 3);
+      cfg_leaves = edge_after(cfg_rise, cfg_times, 2);
+      ran = core_sample < cfg_leaves;
+      found = edge_distance(core_rise, clk_times) > RACE_NS && edge_distance(core_rise, cfg_times) > RACE_NS
+           && edge_distance(cfg_rise, cfg_times) > RACE_NS
+           && (core_sample > cfg_leaves + RACE_NS || cfg_leaves > core_sample + RACE_NS)
+           && ((flags & CORE_RAN) == 0 || ran) && ((flags & CORE_WAITED) == 0 || !ran);
+    end
+    if (!found) begin
+      fail($sformatf("overlap step %0d: no start within %0d tries gives the asked-for release", step, SHIFT_TRIES));
+      return;
+    end
+    #(shift);
+
+    fork
+      begin
+        #(core_fall);
+        rst_n = 1'b0;
+        #(core_ns);
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        sample_seen = $realtime;
+      end
+
+      begin
+        #(cfg_fall);
+        cfg_rst_n = 1'b0;
+        #(RESET_MIN_NS);
+        cfg_rst_n = 1'b1;
+      end
+
+      begin
+        wait (!cfg_rst_n);
+        @(posedge cfg_clk);
+        #(2.0);
+        cfg_req = first_edge == 3;
+        cfg_we = 1'b0;
+        cfg_addr = (flags & STATE_READ_FIRST) != 0 ? STATUS_FIRST : STATUS_ADDRESS;
+        cfg_wdata = '0;
+        wait (cfg_rst_n);
+        begin_edge = first_edge;
+
+        for (int n = 1; n <= OVERLAP_EDGES && !done; n++) begin
+          @(posedge cfg_clk);
+          core_pin[n] = rst_n;
+          acked = cfg_ack === 1'b1;
+
+          if (acked && n - 1 < first_edge) begin
+            fail($sformatf("overlap step %0d: cfg_ack at edge %0d after cfg_rst_n rises", step, n - 1));
+          end else if (acked && cfg_addr == STATUS_FIRST) begin
+            // the state read that began at edge 3 or 4
+            trace = {trace, $sformatf(" %0d:%h", n - 1, cfg_rdata)};
+            if (!core_pin[3] && (n - 1 != 5 || cfg_rdata !== CORE_RESET_WORD))
+              fail($sformatf("overlap step %0d: state read from edge %0d gives 0x%08h at edge %0d, expected 0x%08h at edge 5",
+                             step, begin_edge, cfg_rdata, n - 1, CORE_RESET_WORD));
+            else if (core_pin[3] && (n - 1 > begin_edge + 11 || cfg_rdata !== 32'h0))
+              fail($sformatf("overlap step %0d: state read from edge %0d gives 0x%08h at edge %0d, expected 0 by edge %0d",
+                             step, begin_edge, cfg_rdata, n - 1, begin_edge + 11));
+            begin_edge = n + 1;
+          end else if (acked) begin
+            trace = {trace, $sformatf(" %0d:%h", n - 1, cfg_rdata[3:0])};
+            if (n - 1 != begin_edge) begin
+              fail($sformatf("overlap step %0d: STATUS read from edge %0d acknowledged at edge %0d", step, begin_edge,
+                             n - 1));
+            end else if (begin_edge <= 4) begin
+              if (cfg_rdata !== release_status)
+                fail($sformatf("overlap step %0d: STATUS at edge %0d reads 0x%08h, expected 0x%08h", step, begin_edge,
+                               cfg_rdata, release_status));
+            end else if (!core_pin[begin_edge - 2]) begin
+              if (cfg_rdata !== 32'h3)
+                fail($sformatf("overlap step %0d: STATUS at edge %0d reads 0x%08h with rst_n low at edge %0d, expected 0x00000003",
+                               step, begin_edge, cfg_rdata, begin_edge - 2));
+            end else begin
+              // CFG_RESET_SEEN holds until the reload only if the core ran while the configuration side was in reset
+              if (cfg_rdata[31:4] != '0 || cfg_rdata[0] || cfg_rdata[2])
+                fail($sformatf("overlap step %0d: STATUS at edge %0d reads 0x%08h with the core out of reset", step,
+                               begin_edge, cfg_rdata));
+              if (begin_edge <= 6 && !cfg_rdata[1])
+                fail($sformatf("overlap step %0d: COMMIT_PENDING is 0 at edge %0d, before the reload", step, begin_edge));
+              if (pending_cleared && cfg_rdata[1])
+                fail($sformatf("overlap step %0d: COMMIT_PENDING is 1 again at edge %0d", step, begin_edge));
+              if (cfg_rdata[3] && (!ran || seen_cleared || !cfg_rdata[1]))
+                fail($sformatf("overlap step %0d: CFG_RESET_SEEN is 1 at edge %0d, expected 0", step, begin_edge));
+              if (!cfg_rdata[3] && ran && begin_edge <= 6)
+                fail($sformatf("overlap step %0d: CFG_RESET_SEEN is 0 at edge %0d, though the core ran before the configuration side",
+                               step, begin_edge));
+              pending_cleared |= !cfg_rdata[1];
+              seen_cleared |= !cfg_rdata[3];
+              done = cfg_rdata == 32'h0;
+            end
+            begin_edge = n + 1;
+          end
+
+          #(2.0);
+          if (n == 3 && first_edge == 4)
+            cfg_req = 1'b1;
+          if (acked)
+            cfg_addr = STATUS_ADDRESS;
+        end
+        cfg_req = 1'b0;
+        if (!done)
+          fail($sformatf("overlap step %0d: STATUS is not 0 by edge %0d after cfg_rst_n rises", step, OVERLAP_EDGES));
+      end
+    join
+
+    if (sample_seen > core_sample + 0.01 || core_sample > sample_seen + 0.01)
+      fail($sformatf("overlap step %0d: the core's first sample came at %0.3f ns, not at %0.3f ns", step, sample_seen,
+                     core_sample));
+    if (cfg_rise > core_rise)
+      order = $sformatf("%0.1f ns before", cfg_rise - core_rise);
+    else
+      order = $sformatf("%0.1f ns after", core_rise - cfg_rise);
+    if (ran)
+      order = {order, " cfg_rst_n, the core runs while the configuration side is in reset"};
+    else
+      order = {order, " cfg_rst_n, the core leaves reset after the configuration side"};
+    $display("cycle %0d: rst_n low %0.0f ns, rises %s, STATUS by edge:%s", now, core_ns, order, trace);
+  endtask
+
   // BIST port
   localparam int BIST_ENTER = 0;
   localparam int BIST_WRITE = 1;
@@ -730,6 +937,7 @@ module tcr_tb;
           end
         end
         OP_IDLE: repeat (int'(a)) @(negedge clk);
+        OP_OVERLAP: overlap(int'(a), int'(b), int'(c), int'(d), step);
         OP_BIST: bist_step(int'(a), b, c, step);
         default: fail($sformatf("unknown program operation %0d at step %0d", code, step));
       endcase
@@ -752,6 +960,8 @@ module tcr_tb;
       seed = 1;
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
+    if (!$value$plusargs("release_status=%h", release_status))
+      release_status = 32'h8;
     void'($urandom(seed));
     $readmemh({cases, "/", test_name, ".smp.hex"}, samples);
     $readmemh({cases, "/", test_name, ".exp.hex"}, expected);

@@ -37,6 +37,7 @@ OP_READ_EITHER = 14
 OP_SETTLE = 15
 OP_WATCHDOG = 16
 OP_RELEASE = 17
+OP_OVERLAP = 18
 
 # expected chip kinds
 EXACT = 0
@@ -75,6 +76,12 @@ AFTER_RESET = 1
 
 # the shortest reset of either pin, in ns, from the clocking reference
 RESET_NS = 80
+
+# overlap flags, as decoded in tb/tcr_tb.sv
+FIRST_AT_FOUR = 1
+STATE_READ_FIRST = 2
+CORE_RAN = 4
+CORE_WAITED = 8
 
 
 class Case:
@@ -1540,6 +1547,42 @@ def case_restarts(registers, resets):
     return case
 
 
+def case_overlaps(registers):
+    case = Case("overlaps")
+    reset_values = tcr_model.Config()
+
+    # rst_n low for core_ns and cfg_rst_n low for the shortest length, rising
+    # gap_ns after rst_n. Each order also names whether the core runs while
+    # the configuration side is still in reset. Only the release on one edge
+    # leaves that to the phase of the clocks, so it runs both ways.
+    orders = [
+        ("core first", 80, 40, [CORE_RAN]),
+        ("configuration first, rst_n high at edge 3", 80, -40, [CORE_WAITED]),
+        ("configuration first, rst_n low at edge 3", 80, -70, [CORE_WAITED]),
+        ("same edge", 80, 0, [CORE_RAN, CORE_WAITED]),
+        ("configuration inside a held core reset", 400, -200, [CORE_WAITED]),
+    ]
+    passes = [0, FIRST_AT_FOUR, STATE_READ_FIRST, STATE_READ_FIRST | FIRST_AT_FOUR]
+    number = 0
+    for label, core_ns, gap_ns, outcomes in orders:
+        for outcome, flags in itertools.product(outcomes, passes):
+            shift_ps = 1000 + (2371 * number) % 6000
+            values = (0x1E0000 + 0x1000 * number, 1000 + 37 * number)
+            registers.configure(case, tcr_model.Config(tl_t_nom=values[0], cl_f_init=values[1]),
+                                names=["tl_t_nom", "cl_f_init"])
+            registers.commit(case)
+            case.wait(case.time + 30)
+            registers.expect_status(case, st_t=values[0])
+            case.op(OP_OVERLAP, core_ns * 1000, gap_ns * 1000, shift_ps, flags | outcome)
+            case.time += (core_ns + abs(gap_ns) + 1000) * 1000 // 7843
+            registers.expect_flags(case, 0)
+            registers.expect_status(case, st_t=reset_values.tl_t_nom, st_freq=reset_values.cl_f_init)
+            registers.read_back(case, "tl_t_nom", reset_values.tl_t_nom)
+            number += 1
+        case.notes.append(f"{label}: {len(outcomes) * len(passes)}")
+    return case
+
+
 def one_chip_close(stim, layout, begin, block, latency, label):
     """A start strobe, then an off-grid strobe decided on the second chip of
     the segment after measured block ``block``, so that the closed segment
@@ -1813,6 +1856,7 @@ BUILDERS = {
     "limits": lambda r, s, b: case_limits(r, s),
     "latency": lambda r, s, b: case_latency(r),
     "skipped": lambda r, s, b: case_skipped(r),
+    "overlaps": lambda r, s, b: case_overlaps(r),
 }
 
 
