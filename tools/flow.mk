@@ -13,13 +13,15 @@ RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(
 
 # Each stage depends on a stamp of its inputs' content, which is rewritten only when that content changes, so a
 # fresh checkout with new file dates reuses the stages of a kept build folder.
+# Calls of make can run side by side, as in CI, and each rehashes every stamp on its way. Each hashes into a file of
+# its own, to avoid one call moving or deleting another's and so touching the stamp, which restarts the flow there.
 STAMPS := $(BUILD)/stamps
 .PHONY: FORCE
 define content_stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(2) > $$@.tmp
-	@if cmp -s $$@.tmp $$@; then rm $$@.tmp; else mv $$@.tmp $$@; fi
+	@hash=$$$$(mktemp $$@.XXXXXX) && sha256sum $(2) > $$$$hash && \
+	  if cmp -s $$$$hash $$@; then rm $$$$hash; else mv $$$$hash $$@; fi
 endef
 
 # the file list comes from design.json, whose bench entries do not touch synthesis
