@@ -8,7 +8,7 @@ EQCHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 EQCHECK_LIBS := --lib $(EQCHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --lib $(EQCHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: equivalence test-equivalence equivalence-netlists
+.PHONY: equivalence equivalence-prepare test-equivalence equivalence-netlists
 
 # reference without scan_out, which the RTL ties low and the layout gives to the chains
 $(EQCHECK_BUILD)/ref/tcr.v: design.json $(RTL_FILES)
@@ -23,6 +23,9 @@ $(EQCHECK_BUILD)/synth/tcr.v: tools/synth.tcl constraints/tcr_func.sdc design.js
 	THREADS=$(THREADS) STAGES=$(@D)/stages $(SYNTH_EXE) tools/synth.tcl tcr $@.tmp constraints/tcr_func.sdc \
 	  $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	mv $@.tmp $@
+
+# both come from the RTL alone, so they can be built while the layout runs
+equivalence-prepare: $(EQCHECK_BUILD)/ref/tcr.v $(EQCHECK_BUILD)/synth/tcr.v
 
 # The checker refuses a path through a symbolic link and inputs in its own folder, so it runs in the real
 # build folder on a copy of the netlist below it. The run leaves the exit code in jobs/JOB.exit.
