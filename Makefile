@@ -276,7 +276,7 @@ lock:
 	signoff run signoff/tcr.toml --only lock --out $(SIGNOFF_OUT)/lock
 
 early: $(BUILD)/tcr_placed.def
-	signoff run signoff/tcr.toml --early $< --out $(SIGNOFF_OUT)/early
+	signoff run signoff/tcr.toml --early $< --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
 include tests/tests.mk
 include tests/reset_sim.mk

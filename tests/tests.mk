@@ -2,27 +2,38 @@ include tools/sim.mk
 
 PYTHON ?= python3
 TEST_JOBS ?= 4
+TEST_PARALLEL ?= 1
 TEST_OUT := build/test
 TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-latency-limits reset-sim test-reset-sim \
   test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports test-check-handoff \
   test-check-correlation
+TEST_RESULTS := $(TEST_OUT)/parts
 
 .PHONY: test $(TEST_PARTS)
 
-# every part runs, even after one has failed
+# every part runs, even after one has failed, TEST_PARALLEL parts at a time
+# Parts side by side write to folders of their own. Each one's output is then held back and printed whole when it
+# ends, to avoid interleaved lines.
 test:
+	@rm -rf $(TEST_RESULTS)
+	@mkdir -p $(TEST_RESULTS)
+	@$(MAKE) --no-print-directory -j $(TEST_PARALLEL) $(if $(filter-out 1,$(TEST_PARALLEL)),--output-sync=recurse) \
+	  $(addprefix $(TEST_RESULTS)/,$(TEST_PARTS))
 	@passed=0; failed=0; \
 	for part in $(TEST_PARTS); do \
-	  echo "== $$part"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$part; then \
-	    passed=$$((passed + 1)); echo "pass  $$part  $$(( $$(date +%s) - start )) s"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL  $$part  $$(( $$(date +%s) - start )) s"; \
-	  fi; \
+	  if [ "$$(cat $(TEST_RESULTS)/$$part 2> /dev/null)" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+$(TEST_RESULTS)/%:
+	@echo "== $*"; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $*; then \
+	  echo pass > $@; echo "pass  $*  $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo FAIL > $@; echo "FAIL  $*  $$(( $$(date +%s) - start )) s"; \
+	fi
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
