@@ -119,6 +119,15 @@ the row names a sign-off run.
      - 0 after the router ECO
      - 0 (sign-off drc, main and extra rules)
      - 1.602 and 1.201 of SRAM
+   * - `CI run time <ci-1.rst>`_, commit f32d6a4
+     - routed checks of CI run ci-1, 18.3 minutes with steps side by side,
+       18 of 20 steps passed (lock check), same layout as release 1.0
+     - +0.664
+     - 0
+     - +0.100
+     - 0 after the router ECO
+     - 0 (router)
+     - 1.602 and 1.201 of SRAM
 
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
