@@ -86,10 +86,16 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 	$(ORFS) do-5_2_route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# metal fill in the routed database, then the final report
+FILL_RULES := $(BUILD)/fill.json
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/final.sha $(FILL_RULES)
+	$(ORFS) USE_FILL=1 FILL_CONFIG=$(CURDIR)/$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+# the merged GDS, written again without the time of writing so that two builds of one layout give one file
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(ORFS) do-gds
+	$(ORFS) FILL_CONFIG=$(CURDIR)/$(FILL_RULES) do-gds
+	klayout -zz -rd source=$@ -rd target=$@.tmp -r scripts/stream_fixed.py
+	mv $@.tmp $@
 
 # placed layout as DEF, which the sign-off command reads
 $(BUILD)/tcr_placed.def: $(RESULTS)/3_place.odb
