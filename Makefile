@@ -2,7 +2,7 @@ include tools/flow.mk
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
+.PHONY: timing-filled density synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
   signoff signoff-run ir-sources check-reports test-check-reports timing-report check-correlation \
   test-check-correlation \
   equivalence-routed scan-sim-routed handoff check-handoff test-check-handoff check-floorplan check-slack \
@@ -24,6 +24,14 @@ final: $(RESULTS)/6_final.def
 
 gds: $(RESULTS)/6_final.gds
 
+# fill rules from the PDK's filler rules and the settings of flow/fill.mk
+include flow/fill.mk
+PDK_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+$(eval $(call content_stamp,fill,flow/fill.mk scripts/fill_rules.py $(PDK_RULES)))
+$(FILL_RULES): $(STAMPS)/fill.sha
+	python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "$(FILL_LAYERS)" --min-width $(FILL_MIN_WIDTH) --space $(FILL_SPACE) \
+	  --to-wires $(FILL_TO_WIRES) --top-to-wires $(FILL_TOP_TO_WIRES) --edge $(FILL_EDGE) --out $@
+
 # parasitics of each corner from the final DEF, by the extractor that the sign-off runs
 # The router's own extraction reads the worst setup path 80 ps faster than the sign-off does, so the timing report
 # and the hand-off take these. The rules are nominal only, and the slow and fast corners read their capacitance
@@ -34,23 +42,52 @@ SRAM_MASTER := RM_IHPSG13_1P_512x64_c2_bm_bist
 EXTRACT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(SRAM_MASTER).lef
 $(eval $(call content_stamp,extract,flow/extract.tcl))
-$(RESULTS)/6_final_slow.spef: $(RESULTS)/6_final.def $(STAMPS)/extract.sha
-	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$(RESULTS)/6_final_typ.spef \
+SPEF_SLOW := $(RESULTS)/6_final_slow.spef $(RESULTS)/6_filled_slow.spef
+$(SPEF_SLOW): $(RESULTS)/%_slow.spef: $(RESULTS)/%.def $(STAMPS)/extract.sha
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$(RESULTS)/$*_typ.spef \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(EXTRACT_EXE) -no_splash -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LOGS)/6_extract.log 2>&1 \
-	  || (tail -5 $(LOGS)/6_extract.log; exit 1)
+	  $(EXTRACT_EXE) -no_splash -exit -no_init -threads $(THREADS) flow/extract.tcl > $(LOGS)/$*_extract.log 2>&1 \
+	  || (tail -5 $(LOGS)/$*_extract.log; exit 1)
 	for corner in fast:0.88 slow:1.12; do \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(RESULTS)/6_final_typ.spef > $(RESULTS)/6_final_$${corner%:*}.spef; \
-	  grep -q "^\*C_UNIT $${corner#*:} PF$$" $(RESULTS)/6_final_$${corner%:*}.spef || exit 1; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(RESULTS)/$*_typ.spef > $(RESULTS)/$*_$${corner%:*}.spef; \
+	  grep -q "^\*C_UNIT $${corner#*:} PF$$" $(RESULTS)/$*_$${corner%:*}.spef || exit 1; \
 	done
-$(RESULTS)/6_final_fast.spef: $(RESULTS)/6_final_slow.spef
+$(SPEF_SLOW:_slow.spef=_fast.spef): $(RESULTS)/%_fast.spef: $(RESULTS)/%_slow.spef
+	@test -f $@
+
+# The extractor reads the fill of the DEF as no wiring at all, as the sign-off's extraction does. A copy of the final
+# DEF carries the fill as one grounded special net instead, so coupling to the floating fill counts in full as
+# capacitance to ground, the pessimistic side.
+$(RESULTS)/6_filled.def: $(RESULTS)/6_final.def scripts/fill_ground.py
+	python3 scripts/fill_ground.py --def $< --out $@
+
+# final timing with the fill, setup at the slow corner and hold at the fast, in both modes
+$(eval $(call content_stamp,fill_timing,flow/timing_report.tcl flow/clock_report.tcl flow/window_report.tcl \
+  constraints/tcr_func.sdc constraints/tcr_shift.sdc))
+FILL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD)/timing_filled_$(mode)_$(corner).log))
+$(FILL_TIMING): $(BUILD)/timing_filled_%.log: $(RESULTS)/6_filled_slow.spef $(RESULTS)/6_filled_fast.spef $(STAMPS)/fill_timing.sha
+	REPORT_CORNER=$(lastword $(subst _, ,$*)) REPORT_ODB=$(RESULTS)/6_final.odb \
+	  REPORT_SPEF=$(RESULTS)/6_filled_$(lastword $(subst _, ,$*)).spef \
+	  REPORT_SDC=constraints/tcr_$(firstword $(subst _, ,$*)).sdc SRAM_MASTER=$(SRAM_MASTER) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/timing_report.tcl > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# density of each layer over the outline and in the 800 um windows of the PDK's rules
+PYTHON_EXE ?= python3
+density: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/density_report.py --gds $< --jobs 4 --json $(BUILD)/density.json | tee $(BUILD)/density.log
+
+timing-filled: $(FILL_TIMING) $(BUILD)/timing_slow.log $(BUILD)/timing_fast.log
+	@for log in $^; do \
+	  printf "%-44s %s\n" $$log "$$(grep -h '^worst slack' $$log | tr '\n' ' ')"; \
+	done
 
 # final timing at each corner on those parasitics, one corner a session as at sign-off, with the window and clock
 # figures at the slow corner
 TIMING_REPORTS := $(BUILD)/timing_slow.log $(BUILD)/timing_fast.log
 $(eval $(call content_stamp,timing_report,flow/timing_report.tcl flow/clock_report.tcl flow/window_report.tcl \
   constraints/tcr_func.sdc))
-$(BUILD)/timing_%.log: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef $(STAMPS)/timing_report.sha
+$(TIMING_REPORTS): $(BUILD)/timing_%.log: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef $(STAMPS)/timing_report.sha
 	REPORT_CORNER=$* REPORT_ODB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final_$*.spef \
 	  REPORT_SDC=constraints/tcr_func.sdc SRAM_MASTER=$(SRAM_MASTER) \
 	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/timing_report.tcl > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
@@ -83,15 +120,16 @@ test-check-correlation:
 	grep -q "^FAIL  .*missing.tsv" $(BUILD)/check_correlation_missing.log
 	@echo "check_correlation fails on tests/cases/correlation as it should"
 
-# hand-off views: GDS, LEF, netlist, constraints, and the parasitics and a timing model of each corner
+# hand-off views: GDS, LEF, netlist, constraints, and the parasitics and a timing model of each corner, both with the
+# fill counted as grounded
 # Each model is written in a session of its own with one corner loaded, from the constraints without their
 # driving cells, whose delay the model would otherwise count into every arc.
 HANDOFF := build/handoff
-handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef
+handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_filled_slow.spef $(RESULTS)/6_filled_fast.spef
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/tcr.gds
-	cp $(RESULTS)/6_final_slow.spef $(HANDOFF)/tcr_slow.spef
-	cp $(RESULTS)/6_final_fast.spef $(HANDOFF)/tcr_fast.spef
+	cp $(RESULTS)/6_filled_slow.spef $(HANDOFF)/tcr_slow.spef
+	cp $(RESULTS)/6_filled_fast.spef $(HANDOFF)/tcr_fast.spef
 	for mode in func shift; do \
 	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tcr_slow.spef \
 	  HANDOFF_MODE_SDC=constraints/tcr_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/tcr_$$mode.sdc SRAM_MASTER=$(SRAM_MASTER) \

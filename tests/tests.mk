@@ -6,7 +6,7 @@ TEST_PARALLEL ?= 1
 TEST_OUT := build/test
 TEST_PARTS := test-model test-tables test-runner test-units test-bench test-bench-overlaps test-latency test-latency-limits reset-sim test-reset-sim \
   test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports test-check-handoff \
-  test-check-correlation
+  test-check-correlation test-fill
 TEST_RESULTS := $(TEST_OUT)/parts
 
 .PHONY: test $(TEST_PARTS)
@@ -88,3 +88,22 @@ test-check-slack:
 	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
 	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack/empty.rpt \
 	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
+
+# the fill rules must refuse fill nearer the wires than the PDK allows, and the grounded copy of a DEF a fill shape
+# that it cannot read
+test-fill:
+	mkdir -p $(BUILD)/fill_bad
+	! python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "Metal2 TopMetal1" --min-width 1.0 --space 0.42 \
+	  --to-wires 0.3 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/rules.json > $(BUILD)/fill_bad/rules.log 2>&1
+	grep -q "^FAIL  Metal2 fill 0.3 um from wires, below the PDK's 0.42 um" $(BUILD)/fill_bad/rules.log
+	! python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "Metal2" --min-width 1.0 --space 0.3 \
+	  --to-wires 0.42 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/rules.json > $(BUILD)/fill_bad/space.log 2>&1
+	grep -q "^FAIL  Metal2 fill space 0.3 um below 0.42 um" $(BUILD)/fill_bad/space.log
+	! python3 scripts/fill_ground.py --def tests/cases/fill/bad.def --out $(BUILD)/fill_bad/bad.def \
+	  > $(BUILD)/fill_bad/ground.log 2>&1
+	grep -q "^FAIL  unparsed fill line: - LAYER Metal2 POLYGON" $(BUILD)/fill_bad/ground.log
+	python3 scripts/fill_ground.py --def tests/cases/fill/good.def --out $(BUILD)/fill_bad/good.def
+	grep -q "^SPECIALNETS 2 ;" $(BUILD)/fill_bad/good.def
+	grep -q "+ RECT Metal2 ( 1000 1000 ) ( 2000 6000 )" $(BUILD)/fill_bad/good.def
+	! grep -q "^FILLS" $(BUILD)/fill_bad/good.def
+	@echo "the fill scripts fail on tests/cases/fill and bad settings, as they should"
