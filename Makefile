@@ -120,16 +120,18 @@ test-check-correlation:
 	grep -q "^FAIL  .*missing.tsv" $(BUILD)/check_correlation_missing.log
 	@echo "check_correlation fails on tests/cases/correlation as it should"
 
-# hand-off views: GDS, LEF, netlist, constraints, and the parasitics and a timing model of each corner, both with the
-# fill counted as grounded
+# hand-off views: GDS, LEF, netlist, constraints, and the parasitics and a timing model of each corner, and the
+# parasitics again with the fill counted as grounded
 # Each model is written in a session of its own with one corner loaded, from the constraints without their
 # driving cells, whose delay the model would otherwise count into every arc.
 HANDOFF := build/handoff
-handoff: $(RESULTS)/6_final.gds $(RESULTS)/6_filled_slow.spef $(RESULTS)/6_filled_fast.spef
+handoff: $(RESULTS)/6_final.gds $(SPEF_SLOW) $(SPEF_SLOW:_slow.spef=_fast.spef)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/tcr.gds
-	cp $(RESULTS)/6_filled_slow.spef $(HANDOFF)/tcr_slow.spef
-	cp $(RESULTS)/6_filled_fast.spef $(HANDOFF)/tcr_fast.spef
+	cp $(RESULTS)/6_final_slow.spef $(HANDOFF)/tcr_slow.spef
+	cp $(RESULTS)/6_final_fast.spef $(HANDOFF)/tcr_fast.spef
+	cp $(RESULTS)/6_filled_slow.spef $(HANDOFF)/tcr_slow_filled.spef
+	cp $(RESULTS)/6_filled_fast.spef $(HANDOFF)/tcr_fast_filled.spef
 	for mode in func shift; do \
 	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tcr_slow.spef \
 	  HANDOFF_MODE_SDC=constraints/tcr_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/tcr_$$mode.sdc SRAM_MASTER=$(SRAM_MASTER) \

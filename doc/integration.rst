@@ -25,7 +25,7 @@ sign-off run judged.
    * - File
      - Content
    * - ``tcr.gds``
-     - layout with the kit's cells and the SRAMs merged, no fill
+     - layout with the kit's cells and the SRAMs merged, and the metal fill
    * - ``tcr.lef``
      - abstract: every pin on the edge and layer of the final DEF, VDD and
        VSS on TopMetal1, obstructions over Metal1 to TopMetal1, nothing on
@@ -36,7 +36,10 @@ sign-off run judged.
    * - ``tcr_func.sdc``, ``tcr_shift.sdc``
      - constraints of each mode, read without any other file
    * - ``tcr_slow.spef``, ``tcr_fast.spef``
-     - parasitics of each corner, max RC at slow and min RC at fast
+     - parasitics of each corner, max RC at slow and min RC at fast, without
+       the fill
+   * - ``tcr_slow_filled.spef``, ``tcr_fast_filled.spef``
+     - the same with the fill as capacitance to ground
    * - ``tcr_slow.lib``, ``tcr_fast.lib``
      - timing models of the functional mode at each corner
 
@@ -179,19 +182,173 @@ SRAMs' VDDARRAY! is joined to VDD inside the block.
 Fill and density
 ----------------
 
-The block's GDS has no metal or active fill, and the kit's density rules have
-not been run on it. The chip's fill must cover the block, since the kit's
-density windows span its edges. The routed repair kept a share of the period
-and 15% more wire capacitance in hand for it. On the sign-off's parasitics, the
-slow corner's setup slack of +0.507 ns (run ``release-1``) falls to +0.417 ns
-with 5% more wire capacitance, +0.284 ns with 10% and +0.043 ns with 15% (runs
-of this repository, Extraction correlation and fill margin, on the layout of
-run ``fill``). Fill that adds more than 15% to the wire capacitance of the
-block's nets on Metal1 to Metal5 is not covered, and the chip must then time
-the block with its fill extracted. Whether the kit allows fill over its SRAMs,
-whose layouts are black boxes in the sign-off, was not checked. The sign-off
-ran the kit's DRC deck with its extra rules and found no marker outside the
-SRAMs.
+The block is handed off with its own metal fill on Metal1 to Metal5 and
+TopMetal1, so the chip's fill stays out of it. The fill is placed in the
+routed database after the last repair, and the database, the final DEF
+(``FILLS``) and the GDS (datatype 22) hold the same shapes. The settings are
+in ``flow/fill.mk`` and the fill rules are taken from the PDK's technology
+file at build time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layers
+     - Shapes
+     - Spacing to fill
+     - Spacing to wires, pins and obstructions
+   * - Metal1 to Metal5
+     - 5 x 5, 5 x 2, 2 x 2, 5 x 1, 2 x 1 and 1 x 1 um, long side along the
+       layer's routing direction
+     - 0.42 um (MFil.b)
+     - 0.42 um (MFil.c)
+   * - TopMetal1
+     - 10 x 10 and 5 x 5 um
+     - 3.0 um (TM1Fil.b)
+     - 3.0 um (TM1Fil.c)
+
+Every fill shape keeps 1.0 um from the block's outline. Pins and straps of
+the block reach the outline, so the chip's fill must keep 0.42 um from it on
+Metal1 to Metal5 and 3.0 um on TopMetal1 (layout rules MFil.c and
+TM1Fil.c). TopMetal2 carries no fill and is left to the chip. Activ and
+GatPoly meet their density rules without fill, so no front-end fill is
+placed. The SRAMs' layouts carry no no-fill marker. Their abstracts obstruct
+Metal1 to Metal4 over the whole macro, and the fill keeps its spacing from
+those obstructions, so it stays off the SRAMs' own layers and their bit
+lines keep the loads of their characterization. Metal5 and TopMetal1 are the
+block's layers over the SRAMs, where the grid straps already run, and are
+filled there.
+
+The density of each layer over the outline and in the 800 um windows that
+the PDK's rules step by 400 um is given below (``make density``, run
+``density-1``). The rules ask for 35% to 60% over the outline and 25% to 75%
+in every window on Metal1 to Metal5, 25% to 70% over the outline on TopMetal1
+and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Layer
+     - Outline
+     - Lowest window
+     - Highest window
+     - Of which fill
+     - Rules
+   * - Activ
+     - 35.83%
+     - 33.05%
+     - 40.25%
+     - 0
+     - met
+   * - GatPoly
+     - 21.91%
+     - 17.88%
+     - 24.15%
+     - 0
+     - met
+   * - Metal1
+     - 40.19%
+     - 37.91%
+     - 42.63%
+     - 8.64%
+     - met
+   * - Metal2
+     - 33.54%
+     - 24.78%
+     - 41.34%
+     - 15.18%
+     - M2.j and M2Fil.h not met
+   * - Metal3
+     - 33.25%
+     - 25.37%
+     - 39.68%
+     - 9.48%
+     - M3.j not met
+   * - Metal4
+     - 44.56%
+     - 33.79%
+     - 52.40%
+     - 23.19%
+     - met
+   * - Metal5
+     - 54.90%
+     - 37.61%
+     - 67.02%
+     - 37.17%
+     - met
+   * - TopMetal1
+     - 51.09%
+     - 50.94%
+     - 52.06%
+     - 37.87%
+     - met
+   * - TopMetal2
+     - 0
+     - 0
+     - 0
+     - 0
+     - TM2.c not met, left to the chip
+
+Metal2 and Metal3 stay below the 35% that the rules ask over the outline, and
+one window of Metal2 below 25%, because the routing leaves few gaps of the
+1.84 um that a fill shape needs between two wires. The via landing pads of
+the cells' pins lie every few microns on both layers. Fill at the PDK's
+closest spacing and smallest width is already placed in every gap that takes
+it. The chip may count the block's 33% towards its own Metal2 and Metal3
+density, and the one window below 25% on Metal2 is short by 0.22% of its
+area. Reaching 35% needs a change of the routed layout, for example Metal2
+and Metal3 straps in the grid, and is left open.
+
+Neither the flow's extraction nor the sign-off's reads the fill, which
+stands in the DEF as ``FILLS`` and not as wiring: the final DEF with and
+without its fill gives the same parasitics. The sign-off's timing is
+therefore that of the block without fill. To time the block with its fill, a
+copy of the final DEF carries the fill as one grounded special net, and
+the extraction counts every coupling to it as capacitance to ground. In
+silicon the fill floats, so this is the pessimistic side. The wire
+capacitance of the signal nets rises by 6.9% in total, 4.1% at the median
+net and 17% at the 90th percentile. The hand-off carries these parasitics of
+each corner beside those without fill (``tcr_slow_filled.spef``,
+``tcr_fast_filled.spef``), for a chip that times the block flat. The Liberty
+models are written from the parasitics without fill, since the hand-off check
+holds them to the sign-off's port slack, which leaves the fill out. Written
+from the filled parasitics, the slow model's worst chip output setup slack
+(``chp_valid[1]``) falls from 2.999 to 2.732 ns against 3.114 ns at sign-off,
+beyond the check's 0.2 ns, while the samples and the register port move by
+less than 0.14 ns and hold by less than 0.07 ns (run ``density-1``). A chip
+that times the block by its models should take 0.3 ns off the chips' output
+budget for the fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check (run ``density-1``)
+     - Without fill
+     - With fill
+     - Change
+   * - Setup, slow corner, ``func``
+     - +0.506 ns
+     - +0.295 ns
+     - -0.211 ns
+   * - Hold, fast corner, ``func``
+     - +0.075 ns
+     - +0.071 ns
+     - -0.004 ns
+   * - Setup, slow corner, ``shift``
+     - +5.233 ns
+     - +5.100 ns
+     - -0.133 ns
+   * - Hold, fast corner, ``shift``
+     - +0.075 ns
+     - +0.071 ns
+     - -0.004 ns
+
+Slack is the flow's final timing on the extraction that the sign-off runs
+(``make timing-report``, ``make timing-filled``). The worst setup path with
+fill ends at ``u_buffer.u_unpacker.slot_index[14]``. The fill costs less
+than the margin in hand, so no net needed a wider fill spacing.
 
 South-edge pin order
 --------------------
@@ -263,4 +420,6 @@ Not checked
 The models leave out the shift mode, and the chip times scan shift on the
 netlist. Power is the sign-off's static figure from a simulation without
 cell delays, so glitch power is left out. The sign-off reads the SRAMs as
-black boxes in DRC and LVS, and leaves density unchecked.
+black boxes in DRC and LVS. The fill's effect on timing is measured with
+the fill grounded and not floating, and the sign-off's own timing leaves the
+fill out.
