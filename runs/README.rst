@@ -128,6 +128,16 @@ the row names a sign-off run.
      - 0 after the router ECO
      - 0 (router)
      - 1.602 and 1.201 of SRAM
+   * - `Metal fill and density <density-1.rst>`_, commit 6378964
+     - fill after the routed repair, density of each layer, timing with the
+       fill extracted as grounded metal (run density-1)
+     - +0.295 with fill, +0.506 without
+     - 0
+     - +0.071 with fill, +0.075 without
+     - 0 after the router ECO
+     - no fill closer than 0.42 um to metal; M2.j, M3.j, M2Fil.h and TM2.c
+       not met
+     - 1.602 and 1.201 of SRAM
 
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
