@@ -54,6 +54,17 @@ fill of the orders tried. The fill takes 5 s on 8 threads.
    Metal5       54.90%   37.61%   67.02%     37.17%
    TopMetal1    51.09%   50.94%   52.06%     37.87%
 
+The PDK's density deck, run by hand on the filled GDS on 4 threads
+(2,085 s), reported the same global figures and flagged exactly the four
+rules that stay open, at the same values:
+
+.. code-block:: text
+
+   Metal2     Density % = 33.54%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 33.25%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+   M2.j, M3.j, M2Fil.h (ratio_percent 24.779), TM2.c
+
 A separation check of the filled GDS between each fill layer and the drawn
 shapes and pins of the same layer, the cells and SRAMs included, found no
 pair nearer than 0.42 um (3.0 um on TopMetal1). That check was a one-off
