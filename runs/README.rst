@@ -139,6 +139,17 @@ the row names a sign-off run.
        not met
      - 1.602 and 1.201 of SRAM
 
+   * - `CI with the fill stage <ci-2.rst>`_, commit 0560830
+     - CI run ci-2 from a fresh clone with an empty HOME: 20 of 20 steps
+       passed in 23.7 minutes, beside a release run; same final DEF as run
+       density-1
+     - +0.506 (flow, without fill)
+     - 0
+     - +0.075 (flow, without fill)
+     - 0 after the router ECO
+     - 0 (router)
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
 figures with them.
