@@ -186,8 +186,9 @@ The block is handed off with its own metal fill on Metal1 to Metal5 and
 TopMetal1, so the chip's fill stays out of it. The fill is placed in the
 routed database after the last repair, and the database, the final DEF
 (``FILLS``) and the GDS (datatype 22) hold the same shapes. The settings are
-in ``flow/fill.mk`` and the fill rules are taken from the PDK's technology
-file at build time.
+in ``flow/fill.mk``. The fill rules are read from the PDK's technology file
+at build time, except the smallest width and space of Metal1 to Metal5, which
+are set to the values that the PDK's extra rules check.
 
 .. list-table::
    :header-rows: 1
