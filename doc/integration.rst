@@ -6,10 +6,12 @@ the north and south edges (Metal2 and Metal3) and its supply pins on
 TopMetal1. It is timed at 127.5 MHz on ``clk`` and 50 MHz on ``cfg_clk`` at
 the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). This
 page gives what the block assumes of the chip and what was not checked. Each
-figure names the run that made it. Release 1.0 is signed off by run
-``release-1``, which built the layout and these views from an empty build
-folder; run ``fill`` signed off the same layout earlier with the same
-figures (runs of this repository, Release 1.0).
+figure names the run that made it. Release 1.1 is built and checked by run
+``release-2``, which built the layout with its fill and these views from an
+empty build folder and ended SIGNOFF OPEN on four density rules (Fill and
+density). Its sign-off figures equal those of release 1.0, run
+``release-1``, whose layout had no fill (runs of this repository,
+Release 1.1 and Release 1.0).
 
 Hand-off views
 --------------
@@ -82,7 +84,7 @@ the chip's derates apply to them.
 
 At the block's budgets, counted from the sign-off's mean arrivals, the
 models' worst port slack lies within 0.2 ns of the sign-off's for each group
-of ports (run ``release-1``, ``make check-handoff``):
+of ports (run ``release-2``, ``make check-handoff``):
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +126,7 @@ Clocks
 
 The tree's insertion delay to the registers on port paths, and their spread,
 are given for the chip's clock balancing (final timing report,
-``make timing-report``, on the layout of run ``release-1``):
+``make timing-report``, on the layout of run ``release-2``):
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +155,7 @@ are given for the chip's clock balancing (final timing report,
 Over all registers the sign-off measures a mean arrival of 2.108 ns for
 ``clk`` and 1.052 ns for ``cfg_clk`` at the slow corner, and 0.936 and
 0.441 ns at the fast corner, and the port budgets count from these (run
-``release-1``). ``clk`` and ``cfg_clk`` are asynchronous to each other.
+``release-2``). ``clk`` and ``cfg_clk`` are asynchronous to each other.
 
 Resets
 ------
@@ -171,7 +173,7 @@ VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
 pins (42 for each rail). TopMetal2 is left to the chip's grid. The sign-off's
 static analysis feeds each strap only at its two ends, as a TopMetal2 ring
 round the block would, and reads 0.30% of drop on VDD (3.56 mV) and on VSS
-(3.60 mV) at 120.8 mW (run ``release-1``). The chip must reach both ends of
+(3.60 mV) at 120.8 mW (run ``release-2``). The chip must reach both ends of
 every strap, or cross the straps with its own TopMetal2 grid. Fed at one end
 only, a strap of 9.4 ohm carrying 2.4 mA would drop about four times as much
 along its length, about 11 mV or 0.9% (an estimate from the floorplan

@@ -150,6 +150,17 @@ the row names a sign-off run.
      - 0 (router)
      - 1.602 and 1.201 of SRAM
 
+   * - `Release 1.1 <release-2.rst>`_, commit eb0871b
+     - GDS with fill from an empty build folder in a fresh clone,
+       ``make signoff`` run release-2: SIGNOFF OPEN on four density rules,
+       11 of 11 parts
+     - +0.507 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0 after the router ECO
+     - 0 with the main and extra rules; M2.j, M3.j, M2Fil.h, TM2.c open
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
 figures with them.
