@@ -61,6 +61,4 @@ min = 1.999
 figure = "die_area_um2"
 max = 4555000
 
-# the block is handed off with its own fill, held to the kit's density rules
-[decks]
-density = true
+# the kit's density minima hold over the whole chip, TopMetal2 included, so the chip checks them

@@ -1,7 +1,5 @@
 include = ["signoff/tcr.limits.toml", "signoff/tcr.sources.toml"]
 design = "design.json"
-# every time-out doubled, so that the kit's density rules, which run on one thread over the whole die, have room
-patience = 2
 
 # the flow's build folder, which a trial layout may name with -D flow=FOLDER
 [vars]
