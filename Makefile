@@ -120,8 +120,8 @@ test-check-correlation:
 	grep -q "^FAIL  .*missing.tsv" $(BUILD)/check_correlation_missing.log
 	@echo "check_correlation fails on tests/cases/correlation as it should"
 
-# hand-off views: GDS, LEF, netlist, constraints, and the parasitics and a timing model of each corner, and the
-# parasitics again with the fill counted as grounded
+# hand-off views: GDS, LEF, netlist, constraints, and the parasitics of each corner without and with the fill, and a
+# timing model of each corner from the parasitics with the fill, which the GDS carries
 # Each model is written in a session of its own with one corner loaded, from the constraints without their
 # driving cells, whose delay the model would otherwise count into every arc.
 HANDOFF := build/handoff
@@ -140,7 +140,7 @@ handoff: $(RESULTS)/6_final.gds $(SPEF_SLOW) $(SPEF_SLOW:_slow.spef=_fast.spef)
 	grep -v "set_driving_cell" constraints/tcr_func.sdc > $(HANDOFF)/model.sdc
 	for corner in slow fast; do \
 	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF=$(HANDOFF)/tcr_$$corner.spef HANDOFF_DIR=$(HANDOFF) \
+	  HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF=$(HANDOFF)/tcr_$${corner}_filled.spef HANDOFF_DIR=$(HANDOFF) \
 	  SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
 	  $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
 	done
@@ -148,23 +148,25 @@ handoff: $(RESULTS)/6_final.gds $(SPEF_SLOW) $(SPEF_SLOW:_slow.spef=_fast.spef)
 	ls $(HANDOFF)
 
 # hand-off views as an integrator reads them: each constraint file and model in a fresh timer session, the models at
-# the port budgets against the sign-off run's slack, and the abstract against the final DEF; every part runs
+# the port budgets against the flow's final timing with the fill, and the abstract against the final DEF; every part
+# runs
 HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_TIMER = python3 scripts/check_handoff.py --timer "$(PNR_EXE) -exit -no_init" \
   $(addprefix --allow ,$(TIMER_ALLOWED))
-check-handoff:
+check-handoff: $(BUILD)/timing_filled_func_slow.log $(BUILD)/timing_filled_func_fast.log
 	@failed=0; \
 	$(HANDOFF_TIMER) --script flow/check_sdc.tcl --out $(HANDOFF_CHECK) sdc --netlist $(HANDOFF)/tcr.v \
 	  --spef $(HANDOFF)/tcr_slow.spef $(HANDOFF)/tcr_func.sdc $(HANDOFF)/tcr_shift.sdc || failed=1; \
 	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(HANDOFF_CHECK) model --model $(HANDOFF)/tcr_slow.lib \
-	  --corner slow_1p08V_125C --check setup --signoff $(SIGNOFF_OUT)/$(SIGNOFF_RUN) || failed=1; \
+	  --corner slow_1p08V_125C --check setup --flow-report $(BUILD)/timing_filled_func_slow.log || failed=1; \
 	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(HANDOFF_CHECK) model --model $(HANDOFF)/tcr_fast.lib \
-	  --corner fast_1p32V_m40C --check hold --signoff $(SIGNOFF_OUT)/$(SIGNOFF_RUN) || failed=1; \
+	  --corner fast_1p32V_m40C --check hold --flow-report $(BUILD)/timing_filled_func_fast.log || failed=1; \
 	python3 scripts/check_lef.py --lef $(HANDOFF)/tcr.lef --def $(RESULTS)/6_final.def || failed=1; \
 	[ $$failed -eq 0 ]
 
 # the checks must fail on constraints that source a missing file or name a missing port, on a model that loads with
-# warnings, leaves ports untimed and disagrees with the sign-off's slack, and on an abstract whose pins, supplies,
+# warnings, leaves ports untimed and disagrees with the sign-off's or the flow's slack, on a flow report with an
+# unparsed line, another corner's lines or no clock arrival, and on an abstract whose pins, supplies,
 # obstructions and layers differ from the DEF; and pass the small views that are right
 HANDOFF_CASES := tests/cases/handoff
 test-check-handoff:
@@ -194,6 +196,20 @@ test-check-handoff:
 	  $(BUILD)/handoff_bad/check_model.log
 	grep -q "^FAIL  .*sta.tsv: unparsed slack line" $(BUILD)/handoff_bad/check_model.log
 	grep -q "^PASS  setup at slow_1p08V_125C, samples: model 3.248 ns" $(BUILD)/handoff_bad/check_model.log
+	! $(HANDOFF_TIMER) --script flow/check_model.tcl --out $(BUILD)/handoff_bad model \
+	  --model $(HANDOFF_CASES)/model_bad.lib --corner slow_1p08V_125C --check setup \
+	  --flow-report $(HANDOFF_CASES)/flow_timing_bad.log > $(BUILD)/handoff_bad/check_model_flow.log
+	grep -q "^FAIL  .*flow_timing_bad.log: unparsed line: port setup slow cfg_wdata\[0\]" \
+	  $(BUILD)/handoff_bad/check_model_flow.log
+	grep -q "^FAIL  .*flow_timing_bad.log: lines of corner fast, slow expected" $(BUILD)/handoff_bad/check_model_flow.log
+	grep -q "^FAIL  setup at slow_1p08V_125C, chips: model 1.373 ns at chp_valid\[1\], flow 3.111 ns" \
+	  $(BUILD)/handoff_bad/check_model_flow.log
+	grep -q "^PASS  setup at slow_1p08V_125C, samples: model 3.248 ns at smp_valid, flow 3.271 ns" \
+	  $(BUILD)/handoff_bad/check_model_flow.log
+	! $(HANDOFF_TIMER) --script flow/check_model.tcl --out $(BUILD)/handoff_bad model \
+	  --model $(HANDOFF_CASES)/model_bad.lib --corner slow_1p08V_125C --check setup \
+	  --flow-report $(HANDOFF_CASES)/flow_timing_short.log > $(BUILD)/handoff_bad/check_model_short.log
+	grep -q "^FAIL  model_bad.lib: no mean clock arrival of clk, cfg_clk in" $(BUILD)/handoff_bad/check_model_short.log
 	! python3 scripts/check_lef.py --lef $(HANDOFF_CASES)/pins_bad.lef --def $(HANDOFF_CASES)/pins.def \
 	  > $(BUILD)/handoff_bad/check_lef.log
 	grep -q "^FAIL  pins: 1 of 6 DEF ports missing from the abstract (rst_n)" $(BUILD)/handoff_bad/check_lef.log
@@ -215,7 +231,7 @@ test-check-handoff:
 SIGNOFF_RUN ?= release
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := signoff-run check-correlation check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
-  reset-sim-netlist test-latency handoff check-handoff
+  reset-sim-netlist test-latency timing-filled handoff check-handoff
 
 signoff: $(RESULTS)/6_final.gds
 	@passed=0; failed=0; \

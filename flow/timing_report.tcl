@@ -29,6 +29,21 @@ foreach path [lrange $paths 0 99] {
     [get_full_name [get_property $path endpoint]]]
 }
 
+# worst slack at each data port and the mean clock arrival that the budgets count from, for the models' check
+set inputs [get_ports {smp_* frm_strobe cfg_req cfg_we cfg_addr* cfg_wdata*}]
+set outputs [get_ports {chp_* cfg_ack cfg_rdata*}]
+foreach path [find_timing_paths -from $inputs -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+  puts [format "port %s %s %.6f %s" $check $corner [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]]]
+}
+foreach path [find_timing_paths -to $outputs -path_delay $delay -group_path_count 100000 -endpoint_path_count 1] {
+  puts [format "port %s %s %.6f %s" $check $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+foreach clock {clk cfg_clk} {
+  puts [format "mean clock arrival %s %s %.6f" $clock $corner [mean_clock_arrival $clock]]
+}
+
 source [file join [file dirname [info script]] clock_report.tcl]
 if {$corner eq "slow"} {
   source [file join [file dirname [info script]] window_report.tcl]

@@ -17,7 +17,7 @@ PORT_GROUPS = (
     ("chips", re.compile(r"chp_")),
     ("register port", re.compile(r"cfg_(req|we|addr|wdata|ack|rdata)\b")),
 )
-# largest difference of a group's worst slack from the sign-off's, in ns
+# largest difference of a group's worst slack from the reference's, in ns
 # The timer that writes the models reads the chips' output paths 0.16 ns slower than the sign-off on the same netlist,
 # parasitics, Liberty and constraints.
 TOLERANCE = 0.20
@@ -202,30 +202,76 @@ def signoff_slack(path, check):
     return slack, unparsed
 
 
+def flow_timing(path, check, corner):
+    """Mean clock arrivals, port slack, unparsed lines and other corners of one corner's final timing report."""
+    arrivals = {}
+    slack = {}
+    unparsed = []
+    others = set()
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("port "):
+            match = re.fullmatch(r"port (setup|hold) (slow|fast) (-?\d+\.\d+) (\S+)", line)
+            if not match:
+                unparsed.append(line)
+            elif match.group(2) != corner:
+                others.add(match.group(2))
+            elif match.group(1) == check:
+                value = float(match.group(3))
+                slack[match.group(4)] = min(slack.get(match.group(4), value), value)
+        elif line.startswith("mean clock arrival "):
+            match = re.fullmatch(r"mean clock arrival (\S+) (slow|fast) (-?\d+\.\d+)", line)
+            if not match:
+                unparsed.append(line)
+            elif match.group(2) != corner:
+                others.add(match.group(2))
+            else:
+                arrivals[match.group(1)] = float(match.group(3))
+    return arrivals, slack, unparsed, others
+
+
 def check_model(args, verdicts):
     name = Path(args.model).name
     delay = "max" if args.check == "setup" else "min"
 
-    # clock arrivals and port slack of the sign-off run
-    report = Path(args.signoff) / "report.json"
+    # clock arrivals and port slack of the sign-off run, or of the flow's final timing
     arrivals = {}
-    try:
-        figures = json.loads(report.read_text())["figures"]
-        for clock in ("clk", "cfg_clk"):
-            arrivals[clock] = float(figures[f"clock_arrival_{clock}_{args.mode}_{args.corner}_ns"])
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        verdicts.check(False, f"{name}: no clock arrival at {args.corner} in {report}: {error!r}")
-        return
-    print(f"info  mean clock arrival at the registers at {args.corner} (sign-off): clk {arrivals['clk']:.4f} ns, "
+    if args.flow_report:
+        source = "flow"
+        expected = "slow" if args.corner.startswith("slow") else "fast"
+        try:
+            arrivals, reference, unparsed, others = flow_timing(args.flow_report, args.check, expected)
+        except OSError as error:
+            verdicts.check(False, f"{name}: {error}")
+            return
+        for line in unparsed[:5]:
+            verdicts.check(False, f"{args.flow_report}: unparsed line: {' '.join(line.split())}")
+        if others:
+            verdicts.check(False, f"{args.flow_report}: lines of corner {', '.join(sorted(others))}, "
+                                  f"{expected} expected for {args.corner}")
+        missing = [clock for clock in ("clk", "cfg_clk") if clock not in arrivals]
+        if missing:
+            verdicts.check(False, f"{name}: no mean clock arrival of {', '.join(missing)} in {args.flow_report}")
+            return
+    else:
+        source = "sign-off"
+        report = Path(args.signoff) / "report.json"
+        try:
+            figures = json.loads(report.read_text())["figures"]
+            for clock in ("clk", "cfg_clk"):
+                arrivals[clock] = float(figures[f"clock_arrival_{clock}_{args.mode}_{args.corner}_ns"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            verdicts.check(False, f"{name}: no clock arrival at {args.corner} in {report}: {error!r}")
+            return
+        table = Path(args.signoff) / "timing" / args.mode / args.corner / "sta.tsv"
+        try:
+            reference, unparsed = signoff_slack(table, args.check)
+        except OSError as error:
+            verdicts.check(False, f"{name}: {error}")
+            return
+        for line in unparsed[:5]:
+            verdicts.check(False, f"{table}: unparsed slack line: {' '.join(line.split())}")
+    print(f"info  mean clock arrival at the registers at {args.corner} ({source}): clk {arrivals['clk']:.4f} ns, "
           f"cfg_clk {arrivals['cfg_clk']:.4f} ns")
-    table = Path(args.signoff) / "timing" / args.mode / args.corner / "sta.tsv"
-    try:
-        reference, unparsed = signoff_slack(table, args.check)
-    except OSError as error:
-        verdicts.check(False, f"{name}: {error}")
-        return
-    for line in unparsed[:5]:
-        verdicts.check(False, f"{table}: unparsed slack line: {' '.join(line.split())}")
 
     # the model inside a top of its own
     try:
@@ -293,15 +339,15 @@ def check_model(args, verdicts):
         timed = [port for port in members if port in slack]
         if not listed or not timed:
             verdicts.check(False, f"{args.check} at {args.corner}, {group}: no slack "
-                                  + ("in the sign-off's table" if not listed else "in the model"))
+                                  + (f"in the {source}'s table" if not listed else "in the model"))
             continue
         model_port = min(timed, key=slack.get)
-        signoff_port = min(listed, key=reference.get)
-        difference = slack[model_port] - reference[signoff_port]
+        reference_port = min(listed, key=reference.get)
+        difference = slack[model_port] - reference[reference_port]
         verdicts.check(abs(difference) <= TOLERANCE,
                        f"{args.check} at {args.corner}, {group}: model {slack[model_port]:.3f} ns at {model_port}, "
-                       f"sign-off {reference[signoff_port]:.3f} ns at {signoff_port}, difference {difference:+.3f} ns "
-                       f"(at most {TOLERANCE:.2f})")
+                       f"{source} {reference[reference_port]:.3f} ns at {reference_port}, "
+                       f"difference {difference:+.3f} ns (at most {TOLERANCE:.2f})")
 
 
 def main():
@@ -317,11 +363,13 @@ def main():
     sdc.add_argument("--spef", required=True)
     sdc.add_argument("--top", default="tcr")
     sdc.add_argument("sdc", nargs="+")
-    model = views.add_parser("model", help="timing model, at the port budgets against the sign-off's slack")
+    model = views.add_parser("model", help="timing model, at the port budgets against the sign-off's or the flow's slack")
     model.add_argument("--model", required=True)
     model.add_argument("--corner", required=True, help="sign-off corner, which names the kit's Liberty too")
     model.add_argument("--check", choices=("setup", "hold"), required=True)
-    model.add_argument("--signoff", required=True, help="sign-off run folder")
+    reference = model.add_mutually_exclusive_group(required=True)
+    reference.add_argument("--signoff", help="sign-off run folder")
+    reference.add_argument("--flow-report", help="the flow's final timing report of the corner, with its port lines")
     model.add_argument("--mode", default="func")
     args = parser.parse_args()
 
