@@ -43,14 +43,14 @@ sign-off run judged.
    * - ``tcr_slow_filled.spef``, ``tcr_fast_filled.spef``
      - the same with the fill as capacitance to ground
    * - ``tcr_slow.lib``, ``tcr_fast.lib``
-     - timing models of the functional mode at each corner
+     - timing models of the functional mode at each corner, with the fill
 
 ``make check-handoff`` reads the views as an integrator's timer would. Each
 constraint file is read in a fresh session with only the netlist, the slow
 parasitics and the kit's Liberty, and must give no warning, no unmatched name
 and no ``check_setup`` finding. Each model is loaded alone and timed at the
-block's budgets against the sign-off's port slack, and the abstract is held
-to the final DEF.
+block's budgets against the port slack of the flow's final timing with the
+fill, and the abstract is held to the final DEF.
 
 Constraints
 -----------
@@ -74,52 +74,69 @@ Parasitics and models
 
 The parasitics come from the extractor that the sign-off runs, on the final
 DEF. Its rules are nominal only, so the slow file scales their capacitance by
-1.12 and the fast file by 0.88 (``*C_UNIT``), as the sign-off does. Each
-Liberty model is written in a session with its corner alone, from its own
-corner's parasitics and the Liberty that the sign-off reads, and from the
-functional constraints without their driving cells, whose delay would
+1.12 and the fast file by 0.88 (``*C_UNIT``), as the sign-off does. Neither
+the extractor nor the sign-off reads the fill, so the plain files and the
+sign-off's timing describe the block without it. The ``_filled`` files are
+extracted from a copy of the final DEF that carries the fill as one grounded
+net (Fill and density).
+
+The Liberty models describe the layout as it is delivered, with its fill.
+Each is written in a session with its corner alone, from its own corner's
+parasitics with the fill and the Liberty that the sign-off reads, and from
+the functional constraints without their driving cells, whose delay would
 otherwise enter every arc. The models carry the clock tree inside the block,
 so they must be timed with propagated clocks, and their arcs are nominal, so
 the chip's derates apply to them.
 
-At the block's budgets, counted from the sign-off's mean arrivals, the
-models' worst port slack lies within 0.2 ns of the sign-off's for each group
-of ports (run ``release-2``, ``make check-handoff``):
+At the block's budgets, counted from the mean clock arrivals, the models'
+worst port slack lies within 0.2 ns of the flow's final timing with the fill
+for each group of ports (run ``release-3``, ``make check-handoff``). The
+sign-off's slack without the fill is given beside it. Every group meets its
+budget in the models.
 
 .. list-table::
    :header-rows: 1
 
    * - Check, ports
-     - Sign-off
-     - Model
+     - Sign-off, without fill
+     - Flow, with fill
+     - Model, with fill
    * - setup, slow, samples
      - 1.128 ns
-     - 1.218 ns
+     - 0.957 ns
+     - 1.054 ns
    * - setup, slow, chips
      - 3.114 ns
-     - 2.999 ns
+     - 2.833 ns
+     - 2.880 ns
    * - setup, slow, register port
      - 2.038 ns
-     - 2.099 ns
+     - 1.852 ns
+     - 1.919 ns
    * - hold, fast, samples
      - 0.115 ns
-     - 0.158 ns
+     - 0.110 ns
+     - 0.156 ns
    * - hold, fast, chips
      - 0.145 ns
-     - 0.103 ns
+     - 0.071 ns
+     - 0.100 ns
    * - hold, fast, register port
      - 0.353 ns
-     - 0.340 ns
+     - 0.345 ns
+     - 0.347 ns
 
-The differences come from the timer that writes the models, which refers the
-chips' output timing to the reference register's late clock arrival where the
-sign-off takes its early one, and from the model's arcs, which sum the tree
-and the data path at one slew. The models leave out the shift mode, and the
-crossing exceptions between ``clk`` and ``cfg_clk``, which the timer does not
-write into a model. The kit's Liberty in ``libs.ref`` is a later revision
-than the copy that the flow and the sign-off read, and it moves the register
-port's setup by about 0.3 ns, so a chip that times the block flat should use
-the same copy or check those paths again.
+The differences between model and flow come from the model's arcs, which sum
+the tree and the data path at one slew, and from the reference of the chips'
+output timing, which the timer that writes the models takes at the reference
+register's late clock arrival. The fill takes up to 0.28 ns of the chips'
+output setup slack and 0.07 ns of their hold slack. The models leave out the
+shift mode, and the crossing exceptions between ``clk`` and ``cfg_clk``,
+which the timer does not write into a model. The kit's Liberty in
+``libs.ref`` is a later revision than the copy that the flow and the
+sign-off read, and it moves the register port's setup by about 0.3 ns, so a
+chip that times the block flat should use the same copy or check those paths
+again.
 
 Clocks
 ------
@@ -313,15 +330,8 @@ silicon the fill floats, so this is the pessimistic side. The wire
 capacitance of the signal nets rises by 6.9% in total, 4.1% at the median
 net and 17% at the 90th percentile. The hand-off carries these parasitics of
 each corner beside those without fill (``tcr_slow_filled.spef``,
-``tcr_fast_filled.spef``), for a chip that times the block flat. The Liberty
-models are written from the parasitics without fill, since the hand-off check
-holds them to the sign-off's port slack, which leaves the fill out. Written
-from the filled parasitics, the slow model's worst chip output setup slack
-(``chp_valid[1]``) falls from 2.999 to 2.732 ns against 3.114 ns at sign-off,
-beyond the check's 0.2 ns, while the samples and the register port move by
-less than 0.14 ns and hold by less than 0.07 ns (run ``density-1``). A chip
-that times the block by its models should take 0.3 ns off the chips' output
-budget for the fill.
+``tcr_fast_filled.spef``), for a chip that times the block flat, and the
+Liberty models are written from them (Parasitics and models).
 
 .. list-table::
    :header-rows: 1
