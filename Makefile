@@ -30,6 +30,7 @@ PDK_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg
 $(eval $(call content_stamp,fill,flow/fill.mk scripts/fill_rules.py $(PDK_RULES)))
 $(FILL_RULES): $(STAMPS)/fill.sha
 	python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "$(FILL_LAYERS)" --min-width $(FILL_MIN_WIDTH) --space $(FILL_SPACE) \
+	  --stepped "$(FILL_STEPPED_LAYERS)" --width-step $(FILL_WIDTH_STEP) --length-step $(FILL_LENGTH_STEP) \
 	  --to-wires $(FILL_TO_WIRES) --top-to-wires $(FILL_TOP_TO_WIRES) --edge $(FILL_EDGE) --out $@
 
 # parasitics of each corner from the final DEF, by the extractor that the sign-off runs

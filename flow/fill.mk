@@ -9,6 +9,13 @@ FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_MIN_WIDTH = 1.0
 FILL_SPACE = 0.42
 
+# Metal2 and Metal3 take shapes of every width from 1.0 to 5.0 um in 0.1 um steps and every length in 0.5 um
+# steps, since their routing leaves gaps of many widths that six sizes fill only in part. The other layers keep the
+# six sizes, which meet their rules with less wire capacitance, and which hold Metal5 below its 60% maximum.
+FILL_STEPPED_LAYERS = Metal2 Metal3
+FILL_WIDTH_STEP = 0.1
+FILL_LENGTH_STEP = 0.5
+
 FILL_TO_WIRES = 0.42
 FILL_TOP_TO_WIRES = 3.0
 FILL_EDGE = 1.0

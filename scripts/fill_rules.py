@@ -8,6 +8,16 @@ import sys
 # gds layer numbers, and the routing direction that long fill shapes follow
 LAYERS = {"Metal1": (8, "x"), "Metal2": (10, "y"), "Metal3": (30, "x"), "Metal4": (50, "y"), "Metal5": (67, "x"),
           "TopMetal1": (126, "y")}
+GRID = 0.005
+
+
+def steps(name, low, high, step):
+    """Sizes from the largest down to the smallest, on the layout grid."""
+    if step <= 0 or round(step / GRID, 6) % 1:
+        sys.exit(f"FAIL  {name} fill step {step} um off the {GRID} um grid")
+    count = int(round((high - low) / step, 6))
+    sizes = [round(high - index * step, 3) for index in range(count + 1)]
+    return sizes if sizes[-1] == low else sizes + [low]
 
 
 def main():
@@ -19,6 +29,9 @@ def main():
     parser.add_argument("--edge", type=float, required=True, help="fill to the outline, um")
     parser.add_argument("--min-width", type=float, required=True, help="narrowest fill of Metal1 to Metal5, um")
     parser.add_argument("--space", type=float, required=True, help="fill to fill of Metal1 to Metal5, um")
+    parser.add_argument("--stepped", default="", help="layers that take fill of every width and length in steps")
+    parser.add_argument("--width-step", type=float, required=True, help="step of fill widths across the wires, um")
+    parser.add_argument("--length-step", type=float, required=True, help="step of fill lengths along the wires, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -41,6 +54,13 @@ def main():
             sizes = [(high, high), (high, middle), (middle, middle), (high, low), (middle, low), (low, low)]
             if space < to_metal or middle > high:
                 sys.exit(f"FAIL  {name} fill space {space} um below {to_metal} um, or sizes beyond {high} um")
+            if name in args.stepped.split():
+                # Shapes of every width and length go largest first, so that a gap between two wires takes one
+                # shape of its own width rather than the next smaller of six sizes.
+                widths = steps(name, low, high, args.width_step)
+                lengths = steps(name, low, high, args.length_step)
+                sizes = sorted(((length, width) for width in widths for length in lengths),
+                               key=lambda size: (-size[0] * size[1], -size[0]))
             if direction == "y":
                 sizes = [(short, long) for long, short in sizes]
         if to_wires < to_metal:

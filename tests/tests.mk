@@ -89,16 +89,29 @@ test-check-slack:
 	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack/empty.rpt \
 	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
 
-# the fill rules must refuse fill nearer the wires than the PDK allows, and the grounded copy of a DEF a fill shape
-# that it cannot read
+# the fill rules must refuse fill nearer the wires than the PDK allows or sizes off the layout grid, and the grounded
+# copy of a DEF a fill shape that it cannot read
+FILL_STEPS := --stepped "Metal2" --width-step 0.1 --length-step 0.5
 test-fill:
 	mkdir -p $(BUILD)/fill_bad
 	! python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "Metal2 TopMetal1" --min-width 1.0 --space 0.42 \
-	  --to-wires 0.3 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/rules.json > $(BUILD)/fill_bad/rules.log 2>&1
+	  $(FILL_STEPS) --to-wires 0.3 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/rules.json \
+	  > $(BUILD)/fill_bad/rules.log 2>&1
 	grep -q "^FAIL  Metal2 fill 0.3 um from wires, below the PDK's 0.42 um" $(BUILD)/fill_bad/rules.log
 	! python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "Metal2" --min-width 1.0 --space 0.3 \
-	  --to-wires 0.42 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/rules.json > $(BUILD)/fill_bad/space.log 2>&1
+	  $(FILL_STEPS) --to-wires 0.42 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/rules.json \
+	  > $(BUILD)/fill_bad/space.log 2>&1
 	grep -q "^FAIL  Metal2 fill space 0.3 um below 0.42 um" $(BUILD)/fill_bad/space.log
+	! python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "Metal2" --min-width 1.0 --space 0.42 \
+	  --stepped "Metal2" --width-step 0.123 --length-step 0.5 --to-wires 0.42 --top-to-wires 3.0 --edge 1.0 \
+	  --out $(BUILD)/fill_bad/rules.json > $(BUILD)/fill_bad/step.log 2>&1
+	grep -q "^FAIL  Metal2 fill step 0.123 um off the 0.005 um grid" $(BUILD)/fill_bad/step.log
+	python3 scripts/fill_rules.py --pdk-rules $(PDK_RULES) --layers "Metal2" --min-width 1.0 --space 0.42 \
+	  $(FILL_STEPS) --to-wires 0.42 --top-to-wires 3.0 --edge 1.0 --out $(BUILD)/fill_bad/good.json
+	python3 -c 'import json, sys; fill = json.load(open(sys.argv[1]))["layers"]["Metal2"]["non-opc"]; \
+	  sizes = list(zip(fill["width"], fill["height"])); \
+	  sys.exit(not (len(sizes) == 369 and sizes[0] == (5.0, 5.0) and sizes[-1] == (1.0, 1.0) \
+	    and min(fill["width"]) == 1.0 and max(fill["height"]) == 5.0))' $(BUILD)/fill_bad/good.json
 	! python3 scripts/fill_ground.py --def tests/cases/fill/bad.def --out $(BUILD)/fill_bad/bad.def \
 	  > $(BUILD)/fill_bad/ground.log 2>&1
 	grep -q "^FAIL  unparsed fill line: - LAYER Metal2 POLYGON" $(BUILD)/fill_bad/ground.log
