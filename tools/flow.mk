@@ -56,7 +56,7 @@ $(eval $(call content_stamp,place,tools/repair_settings.tcl flow/place_repair.tc
   flow/detail_place_post.tcl flow/place_report.tcl flow/window_report.tcl))
 $(eval $(call content_stamp,cts,tools/repair_settings.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clock.tcl constraints/tcr_func.sdc))
 $(eval $(call content_stamp,grt,tools/repair_settings.tcl flow/fastroute.tcl flow/global_route_pre.tcl))
-$(eval $(call content_stamp,final,flow/final_report.tcl flow/clock_report.tcl flow/window_report.tcl))
+$(eval $(call content_stamp,final,flow/fill.tcl flow/final_report.tcl flow/clock_report.tcl flow/window_report.tcl))
 
 $(RESULTS)/1_synth.odb: $(NETLIST)
 	mkdir -p $(RESULTS)
@@ -87,9 +87,13 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sha
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 # metal fill in the routed database, then the final report
+# The fill runs in a script of its own rather than the flow's step 6_1_fill, which fills the core alone.
 FILL_RULES := $(BUILD)/fill.json
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(STAMPS)/final.sha $(FILL_RULES)
-	$(ORFS) USE_FILL=1 FILL_CONFIG=$(CURDIR)/$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	FILL_INPUT=$< FILL_OUTPUT=$(RESULTS)/6_1_fill.odb FILL_CONFIG=$(CURDIR)/$(FILL_RULES) FILL_EDGE=$(FILL_EDGE) \
+	  $(PNR_EXE) -exit -no_init -threads $(THREADS) flow/fill.tcl > $(LOGS)/6_1_fill.log 2>&1 \
+	  || (tail -5 $(LOGS)/6_1_fill.log; exit 1)
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 # the merged GDS, written again without the time of writing so that two builds of one layout give one file
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
