@@ -200,7 +200,13 @@ are set to the values that the PDK's extra rules check.
      - Shapes
      - Spacing to fill
      - Spacing to wires, pins and obstructions
-   * - Metal1 to Metal5
+   * - Metal2 and Metal3
+     - every width from 1.0 to 5.0 um in 0.1 um steps and every length from
+       1.0 to 5.0 um in 0.5 um steps, largest first, long side along the
+       layer's routing direction
+     - 0.42 um (MFil.b)
+     - 0.42 um (MFil.c)
+   * - Metal1, Metal4 and Metal5
      - 5 x 5, 5 x 2, 2 x 2, 5 x 1, 2 x 1 and 1 x 1 um, long side along the
        layer's routing direction
      - 0.42 um (MFil.b)
@@ -210,21 +216,25 @@ are set to the values that the PDK's extra rules check.
      - 3.0 um (TM1Fil.b)
      - 3.0 um (TM1Fil.c)
 
-Every fill shape keeps 1.0 um from the block's outline. Pins and straps of
-the block reach the outline, so the chip's fill must keep 0.42 um from it on
-Metal1 to Metal5 and 3.0 um on TopMetal1 (layout rules MFil.c and
-TM1Fil.c). TopMetal2 carries no fill and is left to the chip. Activ and
-GatPoly meet their density rules without fill, so no front-end fill is
-placed. The SRAMs' layouts carry no no-fill marker. Their abstracts obstruct
-Metal1 to Metal4 over the whole macro, and the fill keeps its spacing from
-those obstructions, so it stays off the SRAMs' own layers and their bit
-lines keep the loads of their characterization. Metal5 and TopMetal1 are the
-block's layers over the SRAMs, where the grid straps already run, and are
-filled there.
+The fill covers the whole outline less 1.0 um along its edge, the margins
+between the core and the outline included. Pins and straps of the block
+reach the outline, so the chip's fill must keep 0.42 um from it on Metal1 to
+Metal5 and 3.0 um on TopMetal1 (layout rules MFil.c and TM1Fil.c). TopMetal2
+carries no fill and is left to the chip. Activ and GatPoly meet their
+density rules without fill, so no front-end fill is placed. The SRAMs'
+layouts carry no no-fill marker. Their abstracts obstruct Metal1 to Metal4
+over the whole macro, and the fill keeps its spacing from those
+obstructions, so it stays off the SRAMs' own layers and their bit lines keep
+the loads of their characterization. Metal5 and TopMetal1 are the block's
+layers over the SRAMs, where the grid straps already run, and are filled
+there. On Metal2 and Metal3 the gaps between wires come in many widths, so
+these layers take a shape of each gap's own width. The other layers keep the
+six sizes, which meet their rules with less fill, and which hold Metal5
+below its 60% maximum.
 
 The density of each layer over the outline and in the 800 um windows that
 the PDK's rules step by 400 um is given below (``make density``, run
-``density-1``). The rules ask for 35% to 60% over the outline and 25% to 75%
+``density-2``). The rules ask for 35% to 60% over the outline and 25% to 75%
 in every window on Metal1 to Metal5, 25% to 70% over the outline on TopMetal1
 and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
 
@@ -251,40 +261,40 @@ and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
      - 0
      - met
    * - Metal1
-     - 40.19%
-     - 37.91%
-     - 42.63%
-     - 8.64%
+     - 40.99%
+     - 38.79%
+     - 43.54%
+     - 9.44%
      - met
    * - Metal2
-     - 33.54%
-     - 24.78%
-     - 41.34%
-     - 15.18%
-     - M2.j and M2Fil.h not met
+     - 38.03%
+     - 28.47%
+     - 43.33%
+     - 19.67%
+     - met
    * - Metal3
-     - 33.25%
-     - 25.37%
-     - 39.68%
-     - 9.48%
-     - M3.j not met
+     - 36.34%
+     - 27.96%
+     - 41.08%
+     - 12.57%
+     - met
    * - Metal4
-     - 44.56%
-     - 33.79%
-     - 52.40%
-     - 23.19%
+     - 45.38%
+     - 34.71%
+     - 52.38%
+     - 24.01%
      - met
    * - Metal5
-     - 54.90%
-     - 37.61%
-     - 67.02%
-     - 37.17%
+     - 55.69%
+     - 38.57%
+     - 67.24%
+     - 37.97%
      - met
    * - TopMetal1
-     - 51.09%
-     - 50.94%
-     - 52.06%
-     - 37.87%
+     - 51.45%
+     - 51.15%
+     - 52.03%
+     - 38.23%
      - met
    * - TopMetal2
      - 0
@@ -293,15 +303,20 @@ and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
      - 0
      - TM2.c not met, left to the chip
 
-Metal2 and Metal3 stay below the 35% that the rules ask over the outline, and
-one window of Metal2 below 25%, because the routing leaves few gaps of the
-1.84 um that a fill shape needs between two wires. The via landing pads of
-the cells' pins lie every few microns on both layers. Fill at the PDK's
-closest spacing and smallest width is already placed in every gap that takes
-it. The chip may count the block's 33% towards its own Metal2 and Metal3
-density, and the one window below 25% on Metal2 is short by 0.22% of its
-area. Reaching 35% needs a change of the routed layout, for example Metal2
-and Metal3 straps in the grid, and is left open.
+The block alone meets every density minimum of Metal1 to Metal5 and
+TopMetal1, over its outline and in every window that lies inside it, and the
+PDK's density deck flags TM2.c alone (run ``density-2``). The
+lowest Metal2 window (800 to 1600 um east, 1014.4 to 1814.4 um north) covers
+the centre column between the SRAM stacks, where the buffer's SRAM buses
+leave the channels, and holds 28.47% against 25%.
+
+The one minimum that the block does not reach is TopMetal2 (TM2.c, 25% over
+the outline), since the requirements leave TopMetal2 to the chip and the
+block carries none. The chip must bring TopMetal2 over the block, its own
+grid or fill, so that the chip's TopMetal2 meets the rule. The chip's fill
+around the block must keep the spacings above from the block's outline. An
+800 um window of the chip that reaches past the outline takes the block's
+figures inside it and the chip's fill outside.
 
 Neither the flow's extraction nor the sign-off's reads the fill, which
 stands in the DEF as ``FILLS`` and not as wiring: the final DEF with and
@@ -309,9 +324,9 @@ without its fill gives the same parasitics. The sign-off's timing is
 therefore that of the block without fill. To time the block with its fill, a
 copy of the final DEF carries the fill as one grounded special net, and
 the extraction counts every coupling to it as capacitance to ground. In
-silicon the fill floats, so this is the pessimistic side. The wire
-capacitance of the signal nets rises by 6.9% in total, 4.1% at the median
-net and 17% at the 90th percentile. The hand-off carries these parasitics of
+silicon the fill floats, so this is the pessimistic side. With the fill of
+run ``density-1`` the wire capacitance of the signal nets rose by 6.9% in
+total, 4.1% at the median net and 17% at the 90th percentile. The hand-off carries these parasitics of
 each corner beside those without fill (``tcr_slow_filled.spef``,
 ``tcr_fast_filled.spef``), for a chip that times the block flat. The Liberty
 models are written from the parasitics without fill, since the hand-off check
@@ -319,38 +334,43 @@ holds them to the sign-off's port slack, which leaves the fill out. Written
 from the filled parasitics, the slow model's worst chip output setup slack
 (``chp_valid[1]``) falls from 2.999 to 2.732 ns against 3.114 ns at sign-off,
 beyond the check's 0.2 ns, while the samples and the register port move by
-less than 0.14 ns and hold by less than 0.07 ns (run ``density-1``). A chip
-that times the block by its models should take 0.3 ns off the chips' output
-budget for the fill.
+less than 0.14 ns and hold by less than 0.07 ns (run ``density-1``). The
+fill of run ``density-2`` takes 0.04 ns more of the worst setup slack, and
+the chips' output slack of models written from its parasitics was not
+measured. A chip that times the block by its models should take 0.3 ns off
+the chips' output budget for the fill, and check the outputs on the filled
+parasitics.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Check (run ``density-1``)
+   * - Check (run ``density-2``)
      - Without fill
      - With fill
      - Change
    * - Setup, slow corner, ``func``
      - +0.506 ns
-     - +0.295 ns
-     - -0.211 ns
+     - +0.257 ns
+     - -0.249 ns
    * - Hold, fast corner, ``func``
      - +0.075 ns
-     - +0.071 ns
-     - -0.004 ns
+     - +0.074 ns
+     - -0.001 ns
    * - Setup, slow corner, ``shift``
      - +5.233 ns
-     - +5.100 ns
-     - -0.133 ns
+     - +5.087 ns
+     - -0.146 ns
    * - Hold, fast corner, ``shift``
      - +0.075 ns
-     - +0.071 ns
-     - -0.004 ns
+     - +0.074 ns
+     - -0.001 ns
 
 Slack is the flow's final timing on the extraction that the sign-off runs
-(``make timing-report``, ``make timing-filled``). The worst setup path with
-fill ends at ``u_buffer.u_unpacker.slot_index[14]``. The fill costs less
+(``make timing-report``, ``make timing-filled``). The slack without fill
+in the shift mode is that of run ``density-1``, on the same routed layout.
+The worst setup path with fill ends at
+``g_lane1.u_lane1.u_on_q.y[10]``. The fill costs less
 than the margin in hand, so no net needed a wider fill spacing.
 
 South-edge pin order

@@ -161,6 +161,17 @@ the row names a sign-off run.
      - 0 with the main and extra rules; M2.j, M3.j, M2Fil.h, TM2.c open
      - 1.602 and 1.201 of SRAM
 
+   * - `Density of the lowest Metal2 window <density-2.rst>`_, commit 5a9d331
+     - fill over the die less the keep-out, Metal2 and Metal3 fill of every
+       width (run density-2), same routed database as release 1.1
+     - +0.257 with fill, +0.506 without
+     - 0
+     - +0.074 with fill, +0.075 without
+     - 0 after the router ECO
+     - the PDK's density deck flags TM2.c alone; main and extra rules
+       clean on two regions
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
 figures with them.
