@@ -103,34 +103,35 @@ budget in the models.
      - Model, with fill
    * - setup, slow, samples
      - 1.128 ns
-     - 0.957 ns
-     - 1.054 ns
+     - 0.664 ns
+     - 0.760 ns
    * - setup, slow, chips
      - 3.114 ns
-     - 2.833 ns
-     - 2.880 ns
+     - 2.814 ns
+     - 2.861 ns
    * - setup, slow, register port
      - 2.038 ns
-     - 1.852 ns
-     - 1.919 ns
+     - 1.831 ns
+     - 1.899 ns
    * - hold, fast, samples
      - 0.115 ns
-     - 0.110 ns
-     - 0.156 ns
+     - 0.112 ns
+     - 0.158 ns
    * - hold, fast, chips
      - 0.145 ns
-     - 0.071 ns
-     - 0.100 ns
+     - 0.074 ns
+     - 0.104 ns
    * - hold, fast, register port
      - 0.353 ns
-     - 0.345 ns
      - 0.347 ns
+     - 0.349 ns
 
 The differences between model and flow come from the model's arcs, which sum
 the tree and the data path at one slew, and from the reference of the chips'
 output timing, which the timer that writes the models takes at the reference
-register's late clock arrival. The fill takes up to 0.28 ns of the chips'
-output setup slack and 0.07 ns of their hold slack. The models leave out the
+register's late clock arrival. The fill takes 0.46 ns of the samples' input
+setup slack, 0.30 ns of the chips' output setup slack and 0.07 ns of their
+hold slack. The models leave out the
 shift mode, and the crossing exceptions between ``clk`` and ``cfg_clk``,
 which the timer does not write into a model. The kit's Liberty in
 ``libs.ref`` is a later revision than the copy that the flow and the
