@@ -6,12 +6,11 @@ the north and south edges (Metal2 and Metal3) and its supply pins on
 TopMetal1. It is timed at 127.5 MHz on ``clk`` and 50 MHz on ``cfg_clk`` at
 the slow corner (1.08 V, 125 C) and the fast corner (1.32 V, -40 C). This
 page gives what the block assumes of the chip and what was not checked. Each
-figure names the run that made it. Release 1.1 is built and checked by run
-``release-2``, which built the layout with its fill and these views from an
-empty build folder and ended SIGNOFF OPEN on four density rules (Fill and
-density). Its sign-off figures equal those of release 1.0, run
-``release-1``, whose layout had no fill (runs of this repository,
-Release 1.1 and Release 1.0).
+figure names the run that made it. Release 1.1 is signed off by run
+``release-3``, which built the layout with its fill and these views from an
+empty build folder. Its sign-off figures equal those of release 1.0, run
+``release-1``, whose layout had no fill (runs of this repository, Release
+1.1 and Release 1.0).
 
 Hand-off views
 --------------
@@ -144,7 +143,7 @@ Clocks
 
 The tree's insertion delay to the registers on port paths, and their spread,
 are given for the chip's clock balancing (final timing report,
-``make timing-report``, on the layout of run ``release-2``):
+``make timing-report``, on the layout of run ``release-3``):
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +172,7 @@ are given for the chip's clock balancing (final timing report,
 Over all registers the sign-off measures a mean arrival of 2.108 ns for
 ``clk`` and 1.052 ns for ``cfg_clk`` at the slow corner, and 0.936 and
 0.441 ns at the fast corner, and the port budgets count from these (run
-``release-2``). ``clk`` and ``cfg_clk`` are asynchronous to each other.
+``release-3``). ``clk`` and ``cfg_clk`` are asynchronous to each other.
 
 Resets
 ------
@@ -191,7 +190,7 @@ VDD and VSS reach the block on its TopMetal1 straps, 4 um wide at a pitch of
 pins (42 for each rail). TopMetal2 is left to the chip's grid. The sign-off's
 static analysis feeds each strap only at its two ends, as a TopMetal2 ring
 round the block would, and reads 0.30% of drop on VDD (3.56 mV) and on VSS
-(3.60 mV) at 120.8 mW (run ``release-2``). The chip must reach both ends of
+(3.60 mV) at 120.8 mW (run ``release-3``). The chip must reach both ends of
 every strap, or cross the straps with its own TopMetal2 grid. Fed at one end
 only, a strap of 9.4 ohm carrying 2.4 mA would drop about four times as much
 along its length, about 11 mV or 0.9% (an estimate from the floorplan
@@ -353,7 +352,7 @@ Liberty models are written from them (Parasitics and models).
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Check (run ``density-2``)
+   * - Check (run ``release-3``)
      - Without fill
      - With fill
      - Change
@@ -361,6 +360,14 @@ Liberty models are written from them (Parasitics and models).
      - +0.506 ns
      - +0.257 ns
      - -0.249 ns
+   * - Hold, slow corner, ``func``
+     - +0.279 ns
+     - +0.313 ns
+     - +0.034 ns
+   * - Setup, fast corner, ``func``
+     - +2.685 ns
+     - +2.566 ns
+     - -0.119 ns
    * - Hold, fast corner, ``func``
      - +0.075 ns
      - +0.074 ns
@@ -369,14 +376,25 @@ Liberty models are written from them (Parasitics and models).
      - +5.233 ns
      - +5.087 ns
      - -0.146 ns
+   * - Hold, slow corner, ``shift``
+     - +0.279 ns
+     - +0.313 ns
+     - +0.034 ns
+   * - Setup, fast corner, ``shift``
+     - +6.918 ns
+     - +6.863 ns
+     - -0.055 ns
    * - Hold, fast corner, ``shift``
      - +0.075 ns
      - +0.074 ns
      - -0.001 ns
 
 Slack is the flow's final timing on the extraction that the sign-off runs
-(``make timing-report``, ``make timing-filled``). The slack without fill
-in the shift mode is that of run ``density-1``, on the same routed layout.
+(``make timing-report``, ``make timing-filled``), each corner in a session
+of its own, in run ``release-3``. The shift mode without fill was timed on
+the same routed layout in run ``density-1``. The sign-off's timing is that
+of the block without fill. Hold at the slow corner reads 34 ps better with
+the fill, and the cause was not traced.
 The worst setup path with fill ends at
 ``g_lane1.u_lane1.u_on_q.y[10]``. The fill costs less
 than the margin in hand, so no net needed a wider fill spacing.

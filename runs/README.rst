@@ -150,7 +150,7 @@ the row names a sign-off run.
      - 0 (router)
      - 1.602 and 1.201 of SRAM
 
-   * - `Release 1.1 <release-2.rst>`_, commit eb0871b
+   * - `Release 1.1 candidate <release-2.rst>`_, commit eb0871b
      - GDS with fill from an empty build folder in a fresh clone,
        ``make signoff`` run release-2: SIGNOFF OPEN on four density rules,
        11 of 11 parts
@@ -170,6 +170,16 @@ the row names a sign-off run.
      - 0 after the router ECO
      - the PDK's density deck flags TM2.c alone; main and extra rules
        clean on two regions
+     - 1.602 and 1.201 of SRAM
+
+   * - `Release 1.1 <release-3.rst>`_, commit 8f46fe9
+     - GDS with fill over the outline, sign-off and every part of
+       ``make signoff`` run release-3: SIGNOFF PASS, 12 of 12 parts
+     - +0.507 (sign-off), +0.257 with fill (flow)
+     - 0
+     - +0.088 (sign-off), +0.074 with fill (flow)
+     - 0 after the router ECO
+     - 0 with the main and extra rules
      - 1.602 and 1.201 of SRAM
 
 ``signoff.csv`` holds the figures of the sign-off run fill, which

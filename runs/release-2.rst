@@ -1,7 +1,8 @@
-Release 1.1
-===========
+Release 1.1 candidate under the density rules
+=============================================
 
-Release 1.1 is commit eb0871b. Run ``release-2`` built it and ran the
+Commit eb0871b was the first candidate of release 1.1, under locked limits
+that ran the PDK's density deck. Run ``release-2`` built it and ran the
 sign-off in one ``make signoff``, in a fresh clone of that commit with an
 empty build folder, on 8 threads:
 
