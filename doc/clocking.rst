@@ -109,14 +109,15 @@ its requests low and its acknowledges return to idle before it leaves reset, so
 that both handshakes restart from idle. Control registers must clear by their
 asynchronous reset alone, and a data register without a reset must be
 qualified by one that has it, so that no pipeline needs more clock edges than
-the reset lasts.
+the reset lasts. The two synchronizers without a reset (Crossings) are filled
+by the two ``cfg_clk`` edges that every configuration reset of the minimum
+length contains.
 
 After ``cfg_rst_n`` rises, the port begins a transfer at the third
 ``cfg_clk`` edge at the earliest. A request already present then is served
-normally, and so is one that arrives in the first cycle after that. If
-``rst_n`` is still low at that edge, a read of a core status register in
-either of these two transfers is acknowledged at the fifth edge, and
-``CORE_RESET`` reads 0 in both (Interface reference, Overlapping resets).
+normally, and so is one that arrives in the first cycle after that. Both see
+the core as it was two edges earlier, as every later transfer does
+(Interface reference, Overlapping resets).
 
 Crossings
 ---------
@@ -162,7 +163,7 @@ except two data buses that a handshake holds still while they are read.
    * - ``need_load``
      - ``clk``
      - ``cfg_clk``
-     - 0
+     - none
      - the core has not loaded a set since its reset (starts the reload)
    * - ``cfg_reset_seen``
      - ``clk``
@@ -172,7 +173,7 @@ except two data buses that a handshake holds still while they are read.
    * - ``rst_n`` pin
      - pin
      - ``cfg_clk``
-     - 1
+     - none
      - ``CORE_RESET``, and the port's answers while the core is in reset
    * - configuration domain reset
      - ``cfg_clk``
@@ -197,6 +198,20 @@ except two data buses that a handshake holds still while they are read.
      - ``cfg_clk``
      - from the edge that raises ``snapshot_ack`` until ``snapshot_req``
        rises again
+
+The synchronizers of ``rst_n`` and ``need_load`` (``u_regs.u_core_running_sync``
+and ``u_regs.u_need_load_sync``) have no reset. They carry the state of the
+core, which a configuration reset does not change, so they keep sampling
+through that reset and hold the core's state when the port leaves it. A reset
+value would stand in for that state during the first two transfers, and no
+single value is right for a core that runs and for one that is held in reset
+with its reload pending. The other synchronizers on ``cfg_clk`` keep their
+reset. The acknowledges must start from idle, and ``apply_waiting`` is low at
+the end of every configuration reset, since the core clears it when it sees
+that reset. ``cfg_reset_seen`` reads 1 at the first two transfers by its reset
+value, so that ``CFG_RESET_SEEN`` does not read 0 while a core that runs first
+has yet to set it. Release 1.1 and earlier reset the synchronizers of ``rst_n``
+and ``need_load`` to 1 and 0, core running and no load pending.
 
 The constraints must bound the paths of both buses, and the paths into the
 synchronizers' first flip-flops, to one ``clk`` period, with no hold check.

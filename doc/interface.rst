@@ -461,17 +461,18 @@ Overlapping resets
 When ``cfg_rst_n`` and ``rst_n`` are low together, ``STATUS`` depends on the
 order in which they rise. Edges here are the rising edges of ``cfg_clk``
 counted from the rise of ``cfg_rst_n``, so the first transfer can begin at
-edge 3. The configuration reset also resets the synchronizers that carry the
-three flags to ``cfg_clk``, and their reset values read as core running, no
-load pending and configuration reset seen. A ``STATUS`` read that begins at
-edge 3 or 4 therefore returns 0x8 whatever the state of the core. From edge
-5 on, each flag follows the core as it was two edges earlier:
+edge 3. The synchronizers that carry ``rst_n`` and the core's load request to
+``cfg_clk`` have no reset and keep sampling through the configuration reset
+(clocking reference, Crossings). A ``STATUS`` read that begins at edge n
+therefore shows the core as it was at edge n - 2, from the first transfer on:
 
-- ``CORE_RESET`` reads 1 if ``rst_n`` was low two edges earlier.
+- ``CORE_RESET`` reads 1 if ``rst_n`` was low at edge n - 2.
 - ``COMMIT_PENDING`` reads 1 until the reload of the committed copy has
-  ended.
-- ``CFG_RESET_SEEN`` reads 1 until the reload has taken effect if the core
-  ran first, and 0 otherwise.
+  ended. The reload is pending at edge 1 in every order, so the bit reads 1
+  from the first transfer.
+- ``CFG_RESET_SEEN`` reads 1 at edges 3 and 4, by the reset value of its
+  synchronizer. From edge 5 on it reads 1 until the reload has taken effect if
+  the core ran first, and 0 otherwise.
 
 The core leaves reset at the second ``clk`` edge after ``rst_n`` rises, and
 the configuration side at the second ``cfg_clk`` edge after ``cfg_rst_n``
@@ -480,9 +481,9 @@ and before that of the configuration side, so that the core sees the
 configuration side still in reset. With both clocks at their nominal periods
 this is certain when ``rst_n`` rises 4 ns or more before ``cfg_rst_n``, and it
 never happens when ``rst_n`` rises 25 ns or more after. ``rst_n`` is high at
-edge 3 when it rises at most 40 ns after ``cfg_rst_n``, and low when it rises
-60 ns or more after. Between these figures the outcome depends on the phase of
-the two clocks.
+edge n when it rises at most 20(n - 1) ns after ``cfg_rst_n``, and low when it
+rises 20n ns or more after, so it is high at edge 3 at 40 ns and low at 60 ns.
+Between these figures the outcome depends on the phase of the two clocks.
 
 .. list-table:: STATUS after overlapping resets
    :header-rows: 1
@@ -495,43 +496,53 @@ the two clocks.
    * - ``rst_n`` 4 ns or more before ``cfg_rst_n``
      - 0 throughout
      - 1 until the reload has taken effect
-     - 0x8 at edges 3 and 4, then 0xA, then 0x2 until the reload has ended,
-       then 0x0
+     - 0xA until the reload has taken effect, then 0x2 until the reload has
+       ended, then 0x0
    * - Both on the same edge
      - 0 throughout
      - 1 until the reload has taken effect if the core ran first, else at
        edges 3 and 4 only
-     - as in the first row if the core ran first, else 0x8 at edges 3 and 4,
+     - as in the first row if the core ran first, else 0xA at edges 3 and 4,
        then 0x2, then 0x0
    * - ``cfg_rst_n`` first, ``rst_n`` high at edge 3
-     - 0 throughout
+     - 1 at edge 3 if ``rst_n`` was low at edge 1, and at edge 4 if it was
+       low at edge 2, else 0
      - 1 at edges 3 and 4 only, or as in the first row if the core ran
        first
-     - 0x8 at edges 3 and 4, then 0x2, then 0x0, or as in the first row
+     - 0xB at edge 3 or 4 where ``CORE_RESET`` reads 1 and 0xA where it
+       reads 0, then 0x2, then 0x0, or from edge 5 on as in the first row
    * - ``cfg_rst_n`` first, ``rst_n`` low at edge 3, which includes a
        configuration reset asserted and released inside a held core reset
-     - 0 at edges 3 and 4, then 1 until at most three edges after ``rst_n``
-       rises
+     - 1 from edge 3 until at most three edges after ``rst_n`` rises
      - 1 at edges 3 and 4 only
-     - 0x8 at edges 3 and 4, then 0x3, then 0x2, then 0x0
+     - 0xB at edges 3 and 4, then 0x3, then 0x2, then 0x0
 
-Note that in the last row ``CORE_RESET`` and ``COMMIT_PENDING`` read 0 at
-edges 3 and 4 although the core is held in reset and its reload is pending.
-A ``STATUS`` read that begins at edge 3 or 4 after a configuration reset does
-not tell whether the core is in reset.
+Software that waits after a configuration reset until ``CORE_RESET`` and
+``COMMIT_PENDING`` both read 0 therefore waits until the core runs on the set
+that it reloaded, in every order. Release 1.1 and earlier reset these two
+synchronizers to core running and no load pending, so that in those releases a
+``STATUS`` read that begins at edge 3 or 4 returns 0x8 whatever the state of
+the core, and a read of a core status register begun there with ``rst_n`` low
+at edge 3 is acknowledged at edge 5.
 
-The port answers as given under Requests that meet, with one exception. A
-read of a core status register that begins at edge 3 or 4, with ``rst_n`` low
-at edge 3, waits for the snapshot handshake as if the core ran, and is
-acknowledged at edge 5 with 0x80000000. With ``rst_n`` high at edge 3 it is a
-normal status read.
+The port answers as given under Requests that meet, from the first transfer
+on. A read of a core status register that begins at edge n returns 0x80000000
+at once if ``rst_n`` was low at edge n - 2, and takes a snapshot otherwise.
+
+The port starts the reload at the first edge n from edge 3 on at which
+``rst_n`` was high at edge n - 2 and no commit begins. That is edge 3 when
+``rst_n`` rose before edge 1 and the first transfer is not a commit. A commit
+that begins before the reload has started is loaded into the committed copy at
+once, and the reload carries its set. A commit that begins after the reload has
+started waits for the reload to end, as under Requests that meet, and then
+takes effect as any commit, by its own ``AT_STROBE``.
 
 The registers end alike in every order. The shadow set and the committed copy
 take their reset values from the configuration reset, and the staging and
 active sets hold theirs while the core is in reset. Once both sides are out of
 reset the core loads the committed copy whole, at once and with
 ``cfg_applied``, whatever ``AT_STROBE`` says. That copy holds the reset values,
-or the set of a commit written after the configuration reset. ``STATUS`` then
+or the set of a commit that began before the reload started. ``STATUS`` then
 reads 0x0.
 
 Active configuration
@@ -636,7 +647,7 @@ delay the other.
      - The second waits until the first snapshot handshake has returned to
        idle, within the bound of edge 12.
    * - Read of a status register while the core is in reset
-     - Answered at once with 0x80000000, except at edges 3 and 4 after a
+     - Answered at once with 0x80000000, also in the first transfers after a
        configuration reset (Overlapping resets).
    * - Read or write of a configuration register while the core is in reset
      - Served normally, at once.
