@@ -171,3 +171,32 @@ Second review
        the reset synchronizer's delay with no configuration reset seen.
      - register unit sweeps of a configuration reset across a commit, and
        bench run ``resets``
+
+Release 1.2
+-----------
+
+The fault below was found in the released block. Its fix is an ECO of
+``u_regs``, and its review is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A configuration reset that ends while ``rst_n`` is low: the first two
+       transfers read ``STATUS`` as 0x8, so software that waits for
+       ``CORE_RESET`` and ``COMMIT_PENDING`` to clear takes the held core for
+       a running one and goes on to configure it. A core status read there
+       waits for the snapshot handshake.
+     - to be reviewed
+     - The synchronizers of ``rst_n`` and ``need_load`` lose their reset and
+       sample through the configuration reset, so every transfer sees the
+       core as it was two edges earlier.
+     - not yet covered: bench run ``overlaps`` still expects the outcome of
+       release 1.1 and fails on the ECO's sources at the first transfer of
+       18 of its 24 steps
