@@ -175,8 +175,20 @@ Second review
 Release 1.2
 -----------
 
-The fault below was found in the released block. Its fix is an ECO of
-``u_regs``, and its review is still to be made.
+The fault E1 was found in the released block, and its fix is an ECO of
+``u_regs``. The fix was then reviewed by working each order of the two
+resets' ends, a configuration reset alone with the core running, a commit or
+a core status read as the first transfer, a configuration reset during a
+commit or snapshot handshake, power-up from unknown values (with ``cfg_clk``
+running through the reset, and starting only at its release), scan shift
+followed by the reset, the sign-off's crossing rules and the clocking
+reference's rule on control registers. No fault of the fix was found. The two
+synchronizers are not read before the third ``cfg_clk`` edge after
+``cfg_rst_n`` rises, and the first two edges after the release fill them
+whatever they held, so the first transfer is known in every case that was
+simulated in four states. Their input is still the crossing that the
+sign-off's synchronizer rule checks, and the scan flops that hold them keep a
+tied reset.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +204,25 @@ The fault below was found in the released block. Its fix is an ECO of
        transfers read ``STATUS`` as 0x8, so software that waits for
        ``CORE_RESET`` and ``COMMIT_PENDING`` to clear takes the held core for
        a running one and goes on to configure it. A core status read there
-       waits for the snapshot handshake.
-     - to be reviewed
+       waits for the snapshot handshake and is acknowledged at edge 5.
+     - high
      - The synchronizers of ``rst_n`` and ``need_load`` lose their reset and
        sample through the configuration reset, so every transfer sees the
-       core as it was two edges earlier.
-     - not yet covered: bench run ``overlaps`` still expects the outcome of
-       release 1.1 and fails on the ECO's sources at the first transfer of
-       18 of its 24 steps
+       core as it was two edges earlier. ``STATUS`` reads 0xB at edges 3 and
+       4 with the core held, and 0xA with it running, since the reload is
+       pending in every order. A reload then starts at edge 3 when ``rst_n``
+       was high at edge 1, so a commit at edge 4 waits for it.
+     - the ECO's bench run ``overlaps`` in both simulators (each order of the
+       resets' ends at 80 ns, each with ``STATUS`` and a core status read
+       first, and a commit first, at edges 3 and 4; a configuration reset
+       alone with the core running), and ``test-eco-bench-unpatched``, in
+       which that run fails on the released RTL
+   * - E2
+     - The overlap run looks for a start that puts the core's first sample
+       after the configuration side's release, with both released together,
+       among 320 starts spread over 118 ns. For some phases of the two clocks
+       no such start lies in that span, and the ECO's first commit step of
+       that order ended with "no start within 320 tries" rather than running.
+     - low
+     - The ECO's bench searches 640 starts, over 237 ns.
+     - the ECO's bench run ``overlaps``
