@@ -322,3 +322,4 @@ include tests/tests.mk
 include tests/reset_sim.mk
 include tests/scan_sim.mk
 include tools/equivalence.mk
+include flow/eco.mk
