@@ -1,0 +1,455 @@
+#!/usr/bin/env python3
+"""Functional patch from a patched synthesis onto a routed netlist.
+
+Compares every register's next state, reset and every output in the routed netlist against the patched
+synthesis by random simulation, with registers matched by name, and writes the cells, connections and
+renames that make the routed netlist follow the patched one.
+"""
+import argparse
+import fnmatch
+import hashlib
+import json
+import os
+import re
+import sys
+from collections import defaultdict
+
+import numpy as np
+
+WORDS = 64
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
+
+
+def stable_hash(key):
+    return hashlib.blake2b(repr(key).encode(), digest_size=16).digest()
+
+
+def register_name(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+def drive_class(master):
+    return re.sub(r"_\d+$", "", master)
+
+
+def scan_twin(master):
+    return master.replace("sg13g2_df", "sg13g2_sdf", 1) if master.startswith("sg13g2_df") else master
+
+
+# liberty
+
+def liberty_groups(text, start, end):
+    """Top-level groups between start and end as (kind, argument, body start, body end)."""
+    pattern = re.compile(r"(\w+)\s*\(([^)]*)\)\s*\{")
+    position = start
+    while True:
+        match = pattern.search(text, position, end)
+        if not match:
+            return
+        depth = 1
+        index = match.end()
+        while depth:
+            brace = text.find("{", index, end)
+            close = text.find("}", index, end)
+            if close < 0:
+                raise ValueError("unbalanced liberty group")
+            if 0 <= brace < close:
+                depth += 1
+                index = brace + 1
+            else:
+                depth -= 1
+                index = close + 1
+        yield match.group(1), match.group(2).strip().strip('"'), match.end(), index - 1
+        position = index
+
+
+def attribute(text, name):
+    match = re.search(r"\b" + name + r'\s*:\s*"?([^";]*)"?\s*;', text)
+    return match.group(1).strip() if match else None
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.clocks = set()
+        self.outputs = {}
+        self.state = None
+        self.next_state = None
+        self.clear = None
+        self.preset = None
+        self.sequential = False
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        library = next(liberty_groups(text, 0, len(text)))
+        for kind, name, start, end in liberty_groups(text, library[2], library[3]):
+            if kind != "cell":
+                continue
+            cell = Cell(name)
+            for sub_kind, argument, sub_start, sub_end in liberty_groups(text, start, end):
+                body = text[sub_start:sub_end]
+                if sub_kind == "pin":
+                    direction = attribute(body, "direction")
+                    if direction == "input":
+                        cell.inputs.append(argument)
+                        if attribute(body, "clock") == "true":
+                            cell.clocks.add(argument)
+                    elif direction == "output":
+                        cell.outputs[argument] = attribute(body, "function") or attribute(body, "state_function")
+                elif sub_kind == "bus":
+                    cell.sequential = True
+                elif sub_kind in ("ff", "latch"):
+                    cell.sequential = True
+                    cell.state = argument.split(",")
+                    cell.next_state = attribute(body, "next_state") or attribute(body, "data_in")
+                    cell.clear = attribute(body, "clear")
+                    cell.preset = attribute(body, "preset")
+                elif sub_kind == "statetable":
+                    cell.sequential = True
+            if attribute(text[start:end], "clock_gating_integrated_cell"):
+                cell.sequential = True
+            if not cell.outputs and not cell.inputs:
+                cell.sequential = True
+            cells[name] = cell
+    return cells
+
+
+def compile_function(expression):
+    code = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    code = re.sub(r"\b0\b", "ZERO", re.sub(r"\b1\b", "ONE", code))
+    return compile(code, expression, "eval")
+
+
+# netlist
+
+NAME = r"(?:\\\S+\s*(?:\[\d+\])?|[A-Za-z_][\w$]*(?:\s*\[\d+\])?|\d+'b[01])"
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(" + NAME + r")?\s*\)")
+DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", re.M)
+
+
+def net_name(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        match = re.match(r"\\(\S+)\s*(\[\d+\])?", token)
+        return match.group(1) + (match.group(2) or "")
+    return re.sub(r"\s+", "", token)
+
+
+class Netlist:
+    def __init__(self, path, cells):
+        text = open(path).read()
+        self.inputs, self.outputs = [], []
+        for direction, high, low, names in DECLARATION.findall(text):
+            for name in names.split(","):
+                name = name.strip()
+                bits = [name] if high == "" else [f"{name}[{i}]" for i in range(int(low), int(high) + 1)]
+                (self.inputs if direction == "input" else self.outputs).extend(bits)
+        self.instances = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        body = text[text.find(");") + 2:]
+        for master, name, connections in INSTANCE.findall(body):
+            if master in ("module", "input", "output", "wire", "assign"):
+                continue
+            name = net_name(name)
+            pins = {pin: net_name(net) for pin, net in CONNECTION.findall(connections) if net}
+            self.instances[name] = (master, pins)
+            cell = cells.get(master)
+            if cell is None:
+                continue
+            for pin, net in pins.items():
+                if pin in cell.outputs:
+                    self.driver[net] = (name, pin)
+                elif pin in cell.inputs:
+                    self.loads[net].append((name, pin))
+        self.registers = {register_name(name): name for name, (master, _) in self.instances.items()
+                          if master in cells and cells[master].state}
+
+
+class Simulation:
+    """Bit-parallel values of every net, with registers' states, macro outputs and inputs as leaves."""
+
+    def __init__(self, netlist, cells, seed, held):
+        self.netlist, self.cells = netlist, cells
+        self.values, self.support = {}, {}
+        self.seed, self.held = seed, held
+        self.constants = {"ZERO": np.zeros(WORDS, np.uint64), "ONE": np.full(WORDS, ~np.uint64(0))}
+        self.functions = {}
+
+    def leaf(self, key):
+        seed = int.from_bytes(stable_hash((self.seed,) + key)[:8], "little")
+        return np.frombuffer(np.random.default_rng(seed).bytes(8 * WORDS), dtype=np.uint64).copy()
+
+    def support_bit(self, key):
+        return 1 << (int.from_bytes(stable_hash(("support",) + key)[:4], "little") % 1024)
+
+    def function(self, expression):
+        if expression not in self.functions:
+            self.functions[expression] = compile_function(expression)
+        return self.functions[expression]
+
+    def net(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'b1"):
+                self.values[current] = self.constants["ONE" if current.endswith("1") else "ZERO"]
+                self.support[current] = 0
+                stack.pop()
+                continue
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                key = ("port", current)
+                if current in self.held:
+                    self.values[current] = self.constants["ONE" if self.held[current] else "ZERO"]
+                    self.support[current] = 0
+                else:
+                    self.values[current] = self.leaf(key)
+                    self.support[current] = self.support_bit(key)
+                stack.pop()
+                continue
+            name, pin = driver
+            master, pins = self.netlist.instances[name]
+            cell = self.cells[master]
+            if cell.sequential:
+                if cell.state:
+                    key = ("register", register_name(name))
+                    state = self.leaf(key)
+                    scope = {cell.state[0]: state, cell.state[1]: ~state}
+                    self.values[current] = eval(self.function(cell.outputs[pin]), {}, {**scope, **self.constants})
+                else:
+                    key = ("macro", name, pin)
+                    self.values[current] = self.leaf(key)
+                self.support[current] = self.support_bit(key)
+                stack.pop()
+                continue
+            missing = [pins[p] for p in cell.inputs if p in pins and pins[p] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {p: self.values[pins[p]] for p in cell.inputs if p in pins}
+            self.values[current] = eval(self.function(cell.outputs[pin]), {}, {**scope, **self.constants})
+            support = 0
+            for p in cell.inputs:
+                if p in pins:
+                    support |= self.support[pins[p]]
+            self.support[current] = support
+            stack.pop()
+        return self.values[net]
+
+    def expression(self, instance, expression):
+        master, pins = self.netlist.instances[instance]
+        cell = self.cells[master]
+        scope = {p: self.net(pins[p]) if p in pins else self.constants["ZERO"] for p in cell.inputs}
+        return eval(self.function(expression), {}, {**scope, **self.constants})
+
+    def endpoints(self):
+        """Next state, clear and preset of each register, and each input of a macro or clock gate."""
+        points = {}
+        for name, (master, pins) in self.netlist.instances.items():
+            cell = self.cells.get(master)
+            if cell is None or not cell.sequential:
+                continue
+            if cell.state:
+                key = register_name(name)
+                for part in ("next_state", "clear", "preset"):
+                    expression = getattr(cell, part)
+                    if expression:
+                        points[(key, part)] = self.expression(name, expression)
+            else:
+                for pin in cell.inputs:
+                    if pin not in cell.clocks and pin in pins:
+                        points[(name, pin)] = self.net(pins[pin])
+        for port in self.netlist.outputs:
+            points[("port", port)] = self.net(port)
+        return points
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--routed", required=True, help="netlist of the routed database")
+    parser.add_argument("--patched", required=True, help="synthesis of the patched RTL")
+    parser.add_argument("--released", required=True, help="synthesis of the released RTL, whose cells the routed netlist sized")
+    parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in every pattern")
+    parser.add_argument("--ignore-port", action="append", default=[], help="output that the layout drives anew")
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--patch", required=True, help="patch for the layout, one Tcl list a line")
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    cells = read_liberty(args.liberty)
+    held = {hold.split("=")[0]: int(hold.split("=")[1]) for hold in args.hold}
+    routed = Netlist(args.routed, cells)
+    patched = Netlist(args.patched, cells)
+    unknown = sorted({m for m, _ in patched.instances.values() if m not in cells})
+    if unknown:
+        sys.exit(f"FAIL  patched netlist uses cells without a model: {unknown}")
+
+    routed_simulation = Simulation(routed, cells, 1, held)
+    patched_simulation = Simulation(patched, cells, 1, held)
+    routed_points = routed_simulation.endpoints()
+    patched_points = patched_simulation.endpoints()
+
+    # registers matched by name without the suffix that records their reset value
+    added = sorted(set(patched.registers) - set(routed.registers))
+    removed = sorted(set(routed.registers) - set(patched.registers))
+    ignored = {("port", port) for port in routed.outputs
+               if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.ignore_port)}
+    changed = sorted(key for key, value in patched_points.items() if key not in ignored
+                     if key not in routed_points or not np.array_equal(value, routed_points[key]))
+    changed_registers = sorted({key[0] for key in changed if key[0] != "port" and key[0] in patched.registers})
+    missing = [key for key in routed_points if key not in patched_points and key[0] not in removed
+               and key not in ignored]
+    if missing:
+        sys.exit(f"FAIL  {len(missing)} endpoints of the routed netlist have no match, such as {missing[0]}")
+
+    released = Netlist(args.released, cells)
+    released_points = Simulation(released, cells, 1, held).endpoints()
+    released_changes = sorted({key[0] for key, value in patched_points.items() if key not in ignored
+                               if key not in released_points or not np.array_equal(value, released_points[key])})
+
+    # existing nets by their value, for reuse
+    index = {}
+    for net in routed.driver:
+        value = routed_simulation.net(net)
+        index.setdefault((value.tobytes(), routed_simulation.support[net]), net)
+    for port in routed.inputs:
+        if port in held:
+            continue
+        value = routed_simulation.net(port)
+        index.setdefault((value.tobytes(), routed_simulation.support[port]), port)
+
+    lines = []
+    new_cells = {}
+    realized = {}
+
+    def existing(net):
+        value = patched_simulation.net(net)
+        return index.get((value.tobytes(), patched_simulation.support[net]))
+
+    def realize(net):
+        if net in realized:
+            return realized[net]
+        found = existing(net)
+        driver = patched.driver.get(net)
+        if found is not None:
+            realized[net] = ("net", found)
+            return realized[net]
+        if driver is None:
+            raise SystemExit(f"FAIL  patched net {net} has no driver and no match in the routed netlist")
+        name, pin = driver
+        master, pins = patched.instances[name]
+        if register_name(name) in added:
+            realized[net] = ("net", f"{name}_{pin}")
+            return realized[net]
+        if cells[master].sequential:
+            raise SystemExit(f"FAIL  register or macro output {name}/{pin} has no match in the routed netlist")
+        path, _, leaf = name.rpartition(".")
+        leaf = args.prefix + leaf.strip("_")
+        copy = f"{path}.{leaf}" if path else leaf
+        copy_net = f"{copy}_{pin}"
+        realized[net] = ("net", copy_net)
+        new_cells[copy] = master
+        lines.append(["cell", copy, master])
+        lines.append(["net", copy_net])
+        lines.append(["connect", copy, pin, copy_net])
+        for input_pin in cells[master].inputs:
+            if input_pin in pins:
+                lines.append(["connect", copy, input_pin, realize(pins[input_pin])[1]])
+        return realized[net]
+
+    sys.setrecursionlimit(100000)
+    renames = []
+    swaps = []
+    for key in sorted(set(changed_registers) | set(added)):
+        name = patched.registers[key]
+        master, pins = patched.instances[name]
+        if key in added:
+            lines.append(["register", name, scan_twin(master)])
+            for pin in cells[master].outputs:
+                if pin in pins:
+                    lines.append(["net", f"{name}_{pin}"])
+                    lines.append(["connect", name, pin, f"{name}_{pin}"])
+            # clock and chain of a released register on the same clock net, the nearest by name
+            clock = [pins[pin] for pin in cells[master].clocks if pin in pins]
+            siblings = sorted((len(os.path.commonprefix([name, other])), other) for other_key, other in patched.registers.items()
+                              if other_key in routed.registers and other_key not in added
+                              and [patched.instances[other][1].get(pin) for pin in cells[master].clocks] == clock)
+            if not siblings:
+                raise SystemExit(f"FAIL  added register {name} shares its clock with no released register")
+            sibling = routed.registers[register_name(siblings[-1][1])]
+            for pin in cells[master].clocks:
+                lines.append(["connect", name, pin, routed.instances[sibling][1][pin]])
+            lines.append(["scan", name, sibling])
+            target = name
+        else:
+            target = routed.registers[key]
+        for pin in cells[master].inputs:
+            if pin in cells[master].clocks or pin not in pins:
+                continue
+            if key not in added:
+                current = routed.instances[target][1].get(pin)
+                if current is not None and np.array_equal(routed_simulation.net(current),
+                                                          patched_simulation.net(pins[pin])):
+                    continue
+            lines.append(["rewire", target, pin, realize(pins[pin])[1]])
+
+    for key, name in sorted(patched.registers.items()):
+        if key in added:
+            continue
+        old = routed.registers[key]
+        master = patched.instances[name][0]
+        if key not in released.registers:
+            raise SystemExit(f"FAIL  register {name} is in the routed netlist but not in the released synthesis")
+        if drive_class(master) != drive_class(released.instances[released.registers[key]][0]):
+            swaps.append(["swap", old, scan_twin(master)])
+        if old != name:
+            renames.append(["rename", old, name])
+
+    outputs = [key[1] for key in changed if key[0] == "port"]
+    for port in outputs:
+        lines.append(["output", port, realize(port)[1]])
+    for key in removed:
+        lines.append(["unregister", routed.registers[key]])
+    lines.extend(swaps)
+    lines.extend(renames)
+
+    def tcl_word(word):
+        return "{" + word + "}"
+
+    with open(args.patch, "w") as patch:
+        for line in lines:
+            patch.write(" ".join(tcl_word(word) for word in line) + "\n")
+
+    summary = {
+        "changed_endpoints": [list(key) for key in changed],
+        "changed_registers": changed_registers,
+        "added_registers": added,
+        "removed_registers": removed,
+        "renamed_registers": [line[1:] for line in renames],
+        "swapped_registers": [line[1:] for line in swaps],
+        "changed_outputs": outputs,
+        "new_cells": len(new_cells),
+        "new_cell_masters": {m: list(new_cells.values()).count(m) for m in sorted(set(new_cells.values()))},
+        "released_to_patched_changes": released_changes,
+    }
+    json.dump(summary, open(args.summary, "w"), indent=1)
+    print(f"eco cones: {len(changed)} endpoints differ on {len(changed_registers)} registers and {len(outputs)} outputs;"
+          f" {len(added)} registers added, {len(removed)} removed, {len(renames)} renamed, {len(swaps)} swapped;"
+          f" {len(new_cells)} cells to copy")
+    print(f"eco cones: released and patched synthesis differ at {len(released_changes)} registers or outputs")
+
+
+if __name__ == "__main__":
+    main()
