@@ -318,8 +318,8 @@ lock:
 early: $(BUILD)/tcr_placed.def
 	signoff run signoff/tcr.toml --early $< --out $(SIGNOFF_OUT)/early -j $(THREADS)
 
+include flow/eco.mk
 include tests/tests.mk
 include tests/reset_sim.mk
 include tests/scan_sim.mk
 include tools/equivalence.mk
-include flow/eco.mk

@@ -1,0 +1,30 @@
+set libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+define_corners slow fast
+read_liberty -corner slow $libs/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $libs/$::env(SRAM_MASTER)_slow_1p08V_125C.lib
+read_liberty -corner fast $libs/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $libs/$::env(SRAM_MASTER)_fast_1p32V_m55C.lib
+read_db $::env(ECO_IN)
+read_sdc $::env(ECO_SDC)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+
+# timing on the router's extraction; the routed repair of the flow runs only where the patch left a miss
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "eco repair: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
+
+if {$setup < 0 || $hold < 0} {
+  puts "eco repair: routed repair"
+  source $::env(ROUTED_REPAIR)
+  source $::env(ROUTE_ECO)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  puts [format "eco repair: after repair, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+  puts "eco repair: nothing to repair"
+}
+write_db $::env(ECO_OUT)
