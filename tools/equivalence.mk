@@ -91,3 +91,13 @@ test-equivalence-netlists: $(EQCHECK_BUILD)/synth/tcr.v
 	test "$$(cat $(EQCHECK_BUILD)/jobs/changed_netlist.exit)" -eq 1
 	grep -q '"verdict":"NOT-EQUIVALENT"' $(EQCHECK_BUILD)/jobs/changed_netlist.json
 	@echo "the netlist check finds the changed gate in $(EQCHECK_BUILD)/cases/nand_to_nor.v as it should"
+
+# The ECO's layout against the RTL of the patch, in two proofs as for the release: the patched synthesis against the
+# patched copy of the RTL, with its own reference and stages, then the ECO's final netlist against that synthesis.
+ECO_EQCHECK_BUILD := build/eco/eqcheck
+.PHONY: equivalence-eco
+equivalence-eco: $(ECO_NETLIST) $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory equivalence EQCHECK_BUILD=$(ECO_EQCHECK_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+	  NETLIST=$(ECO_NETLIST) EQUIVALENCE_JOB=eco_synthesized
+	$(MAKE) --no-print-directory equivalence-netlists EQCHECK_BUILD=$(ECO_EQCHECK_BUILD) GOLDEN=$(ECO_NETLIST) \
+	  CANDIDATE=$(ECO_RESULTS)/6_final.v EQUIVALENCE_JOB=eco_routed
