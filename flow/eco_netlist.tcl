@@ -178,3 +178,4 @@ close $file
 puts "eco netlist: [llength $names] nets touched, $swept cells swept"
 
 write_db $::env(ECO_OUT)
+write_verilog $::env(ECO_VERILOG)

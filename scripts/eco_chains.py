@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Scan chains of an ECO's netlist against the released netlist's, flop by flop in shift order."""
 import argparse
 import json
 import re

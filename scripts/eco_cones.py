@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch from a patched synthesis onto a routed netlist.
-
-Compares every register's next state, reset and every output in the routed netlist against the patched
-synthesis by random simulation, with registers matched by name, and writes the cells, connections and
-renames that make the routed netlist follow the patched one.
-"""
 import argparse
 import fnmatch
 import hashlib
@@ -16,7 +10,7 @@ from collections import defaultdict
 
 import numpy as np
 
-WORDS = 64
+WORDS = 512
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
 
 
@@ -182,8 +176,14 @@ class Simulation:
         self.functions = {}
 
     def leaf(self, key):
+        # Each eighth of the patterns draws ones at another rate, so that wide decodes and rare conditions are met
+        # as well as even mixes.
         seed = int.from_bytes(stable_hash((self.seed,) + key)[:8], "little")
-        return np.frombuffer(np.random.default_rng(seed).bytes(8 * WORDS), dtype=np.uint64).copy()
+        draws = np.frombuffer(np.random.default_rng(seed).bytes(8 * WORDS * 3), dtype=np.uint64).reshape(3, WORDS)
+        a, b, c = draws
+        rates = [a, a & b, a | b, a & b & c, a | b | c, a, a & b, a | b]
+        block = WORDS // len(rates)
+        return np.concatenate([rate[i * block:(i + 1) * block] for i, rate in enumerate(rates)])
 
     def support_bit(self, key):
         return 1 << (int.from_bytes(stable_hash(("support",) + key)[:4], "little") % 1024)
@@ -280,12 +280,14 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--patched", required=True, help="synthesis of the patched RTL")
-    parser.add_argument("--released", required=True, help="synthesis of the released RTL, whose cells the routed netlist sized")
+    parser.add_argument("--released", help="synthesis of the released RTL, whose cells the routed netlist sized")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in every pattern")
     parser.add_argument("--ignore-port", action="append", default=[], help="output that the layout drives anew")
     parser.add_argument("--prefix", default="eco_")
-    parser.add_argument("--patch", required=True, help="patch for the layout, one Tcl list a line")
-    parser.add_argument("--summary", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--check", action="store_true", help="fail unless the routed netlist already follows the patch")
+    parser.add_argument("--patch", help="patch for the layout, one Tcl list a line")
+    parser.add_argument("--summary")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -296,8 +298,8 @@ def main():
     if unknown:
         sys.exit(f"FAIL  patched netlist uses cells without a model: {unknown}")
 
-    routed_simulation = Simulation(routed, cells, 1, held)
-    patched_simulation = Simulation(patched, cells, 1, held)
+    routed_simulation = Simulation(routed, cells, args.seed, held)
+    patched_simulation = Simulation(patched, cells, args.seed, held)
     routed_points = routed_simulation.endpoints()
     patched_points = patched_simulation.endpoints()
 
@@ -314,8 +316,15 @@ def main():
     if missing:
         sys.exit(f"FAIL  {len(missing)} endpoints of the routed netlist have no match, such as {missing[0]}")
 
+    if args.check:
+        print(f"eco cones: {len(changed)} endpoints of {len(patched_points)} differ from the patched synthesis"
+              + (f", such as {changed[0]}" if changed else "") + f", seed {args.seed}")
+        return 1 if changed else 0
+
+    if not (args.patch and args.summary and args.released):
+        parser.error("--patch, --summary and --released are needed unless --check is given")
     released = Netlist(args.released, cells)
-    released_points = Simulation(released, cells, 1, held).endpoints()
+    released_points = Simulation(released, cells, args.seed, held).endpoints()
     released_changes = sorted({key[0] for key, value in patched_points.items() if key not in ignored
                                if key not in released_points or not np.array_equal(value, released_points[key])})
 
@@ -323,12 +332,12 @@ def main():
     index = {}
     for net in routed.driver:
         value = routed_simulation.net(net)
-        index.setdefault((value.tobytes(), routed_simulation.support[net]), net)
+        index.setdefault((stable_hash(value.tobytes()), routed_simulation.support[net]), net)
     for port in routed.inputs:
         if port in held:
             continue
         value = routed_simulation.net(port)
-        index.setdefault((value.tobytes(), routed_simulation.support[port]), port)
+        index.setdefault((stable_hash(value.tobytes()), routed_simulation.support[port]), port)
 
     lines = []
     new_cells = {}
@@ -336,7 +345,7 @@ def main():
 
     def existing(net):
         value = patched_simulation.net(net)
-        return index.get((value.tobytes(), patched_simulation.support[net]))
+        return index.get((stable_hash(value.tobytes()), patched_simulation.support[net]))
 
     def realize(net):
         if net in realized:
@@ -452,4 +461,4 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
