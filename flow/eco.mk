@@ -10,7 +10,7 @@ include eco/eco.mk
 endif
 
 .PHONY: eco eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains eco-equivalence \
-  eco-scan-sim eco-validate eco-signoff-frozen
+  eco-scan-sim eco-frozen eco-validate eco-signoff-frozen
 
 eco-synth: $(ECO_NETLIST)
 
@@ -43,6 +43,12 @@ $(ECO_RESULTS)/eco_0_routed.v: $(ECO_START)
 	ECO_START=$< ECO_VERILOG=$@ $(ECO_PNR) flow/eco_verilog.tcl > $(ECO_LOGS)/eco_0_routed.log 2>&1 \
 	  || (tail -5 $(ECO_LOGS)/eco_0_routed.log; exit 1)
 
+# the start of the sign-off's frozen check, as DEF, which the sign-off reads
+$(ECO_RESULTS)/eco_0_routed.def: $(ECO_START)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit -no_init flow/def.tcl > $(ECO_LOGS)/eco_0_def.log 2>&1 \
+	  || (tail -5 $(ECO_LOGS)/eco_0_def.log; exit 1)
+
 # registers and outputs whose function differs, and the cells that the patched synthesis gives them
 # Scan enable is held low, so each scan flop compares on its data pin. The scan outputs are the chains' ends in the
 # layout and tied low in the RTL.
@@ -57,11 +63,19 @@ $(ECO_PATCH): $(ECO_RESULTS)/eco_0_routed.v $(ECO_NETLIST) $(NETLIST) $(STAMPS)/
 eco-patch: $(ECO_PATCH)
 
 # cells copied in, pins rewired, dead gates swept, registers renamed
+# The edited netlist is simulated again on patterns of another seed, since a net reused for its value on the first
+# patterns may still differ from the patched one on a rare input.
 $(eval $(call content_stamp,eco_netlist,flow/eco_netlist.tcl))
 $(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_START) $(ECO_PATCH) $(STAMPS)/eco_netlist.sha
-	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) ECO_NETS=$(ECO_RESULTS)/eco_1_nets.txt ECO_OUT=$@ \
+	ECO_START=$(ECO_START) ECO_PATCH=$(ECO_PATCH) ECO_NETS=$(ECO_RESULTS)/eco_1_nets.txt ECO_OUT=$@.tmp \
+	  ECO_VERILOG=$(ECO_RESULTS)/eco_1_netlist.v \
 	  $(ECO_PNR) flow/eco_netlist.tcl > $(ECO_LOGS)/eco_1_netlist.log 2>&1 || (tail -5 $(ECO_LOGS)/eco_1_netlist.log; exit 1)
 	@tail -1 $(ECO_LOGS)/eco_1_netlist.log
+	python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --routed $(ECO_RESULTS)/eco_1_netlist.v \
+	  --patched $(ECO_NETLIST) --hold scan_en=0 --ignore-port 'scan_out*' --check --seed 2 \
+	  | tee $(ECO_LOGS)/eco_1_check.log
+	grep -q "^eco cones: 0 endpoints" $(ECO_LOGS)/eco_1_check.log
+	mv $@.tmp $@
 
 # new cells placed beside their neighbours with every other cell locked, filler out and back
 ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
@@ -100,7 +114,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	mv $@.tmp $@
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-eco: eco-gds
+eco: eco-gds $(ECO_RESULTS)/eco_0_routed.def
 
 # final timing on the sign-off's extraction, as the release's timing report
 ECO_SPEF := $(ECO_RESULTS)/6_final_slow.spef
@@ -144,9 +158,15 @@ test-eco-chains:
 eco-scan-sim: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_RESULTS)/6_final.v SCAN_STITCH_LOG= SCAN_SIM_OUT=$(ECO_BUILD)/scan_sim
 
+# the frozen table of the ECO's sign-off: every cell that the patch removes or renames, and the filler
+eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
+	python3 scripts/eco_frozen.py --summary $(ECO_SUMMARY) --netlist-log $(ECO_LOGS)/eco_1_netlist.log \
+	  --start $(ECO_RESULTS)/eco_0_routed.def --keep ports pins pin_order outline placement clock_tree \
+	  --out signoff/tcr_eco.frozen.toml
+
 # sign-off configuration of the ECO
 eco-validate:
 	signoff validate signoff/tcr_eco.toml
 
-eco-signoff-frozen: $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST)
+eco-signoff-frozen: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/eco_0_routed.def $(ECO_NETLIST)
 	signoff run signoff/tcr_eco.toml --only frozen,goals --out $(ECO_BUILD)/signoff-frozen -j $(ECO_THREADS)
