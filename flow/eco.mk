@@ -4,11 +4,6 @@ ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/tcr.v
 ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 
-# the patch and its rule for the patched copy of the RTL, where they exist
-ifneq ($(wildcard eco/eco.mk),)
-include eco/eco.mk
-endif
-
 .PHONY: eco eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains eco-equivalence \
   eco-scan-sim eco-frozen eco-validate eco-signoff-frozen
 
@@ -114,7 +109,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	mv $@.tmp $@
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-eco: eco-gds $(ECO_RESULTS)/eco_0_routed.def
+# The patched copy comes first, in a call of its own, since its file list is read when make starts. Making it
+# empties build/eco, and the rules below then build their part of it again.
+eco:
+	$(MAKE) --no-print-directory $(ECO_DESIGN)
+	$(MAKE) --no-print-directory eco-gds $(ECO_RESULTS)/eco_0_routed.def
 
 # final timing on the sign-off's extraction, as the release's timing report
 ECO_SPEF := $(ECO_RESULTS)/6_final_slow.spef
