@@ -20,6 +20,29 @@ proc pin_of {inst name} {
   return $pin
 }
 
+# The reset and scan enable trees are dont_touch, which forbids any change of their pins, so each edit lifts it for
+# its own moment and puts it back.
+proc attach {iterm net} {
+  set inst [$iterm getInst]
+  set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+}
+
+proc detach {iterm} {
+  set net [$iterm getNet]
+  set inst [$iterm getInst]
+  set held [list [$net isDoNotTouch] [$inst isDoNotTouch]]
+  $net setDoNotTouch 0
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch [lindex $held 0]
+  $inst setDoNotTouch [lindex $held 1]
+}
+
 # a load that is no diode
 proc live_loads {net} {
   set loads 0
@@ -49,7 +72,7 @@ while {[gets $patch line] >= 0} {
     }
     connect {
       lassign $words name pin net
-      [pin_of [find_inst $block $name] $pin] connect [find_net $block $net]
+      attach [pin_of [find_inst $block $name] $pin] [find_net $block $net]
       lappend touched $net
     }
     rewire {
@@ -57,9 +80,9 @@ while {[gets $patch line] >= 0} {
       set iterm [pin_of [find_inst $block $name] $pin]
       if {[$iterm getNet] ne "NULL"} {
         lappend released [[$iterm getNet] getName]
-        $iterm disconnect
+        detach $iterm
       }
-      $iterm connect [find_net $block $net]
+      attach $iterm [find_net $block $net]
       lappend touched $net
     }
     output {
@@ -74,8 +97,8 @@ while {[gets $patch line] >= 0} {
       if {$driver ne {} && [[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
         set iterm [pin_of $driver A]
         lappend released [[$iterm getNet] getName]
-        $iterm disconnect
-        $iterm connect [find_net $block $net]
+        detach $iterm
+        attach $iterm [find_net $block $net]
       } else {
         lappend released [$old getName]
         $bterm disconnect
@@ -92,19 +115,19 @@ while {[gets $patch line] >= 0} {
       lassign $words name sibling
       set inst [find_inst $block $name]
       set sibling [find_inst $block $sibling]
-      [pin_of $inst SCE] connect [[pin_of $sibling SCE] getNet]
+      attach [pin_of $inst SCE] [[pin_of $sibling SCE] getNet]
       set q [[pin_of $sibling Q] getNet]
       foreach pin [$q getITerms] {
         if {[[$pin getMTerm] getName] eq "SCD" || [string match scan_out_buffer_* [[$pin getInst] getName]]} {
-          $pin disconnect
-          $pin connect [[pin_of $inst Q] getNet]
+          detach $pin
+          attach $pin [[pin_of $inst Q] getNet]
         }
       }
       foreach bterm [$q getBTerms] {
         $bterm disconnect
         $bterm connect [[pin_of $inst Q] getNet]
       }
-      [pin_of $inst SCD] connect $q
+      attach [pin_of $inst SCD] $q
       lappend touched [$q getName] [[[pin_of $inst Q] getNet] getName] [[[pin_of $inst SCE] getNet] getName]
     }
     unregister {
@@ -115,8 +138,8 @@ while {[gets $patch line] >= 0} {
       set q [[pin_of $inst Q] getNet]
       foreach pin [$q getITerms] {
         if {$pin ne [pin_of $inst Q] && [[$pin getMTerm] getName] eq "SCD"} {
-          $pin disconnect
-          $pin connect $scan_in
+          detach $pin
+          attach $pin $scan_in
         }
       }
       foreach pin [$inst getITerms] {
@@ -160,6 +183,10 @@ while {[llength $work]} {
       }
     }
     puts "eco netlist: swept [$driver getName] ([$master getName])"
+    $driver setDoNotTouch 0
+    foreach pin [$driver getITerms] {
+      if {[$pin getNet] ne "NULL"} { [$pin getNet] setDoNotTouch 0 }
+    }
     odb::dbInst_destroy $driver
     incr swept
   }
@@ -167,6 +194,7 @@ while {[llength $work]} {
     set inst [$pin getInst]
     if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
   }
+  $net setDoNotTouch 0
   odb::dbNet_destroy $net
 }
 

@@ -11,17 +11,25 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 
 # The routes of the touched nets were made in an earlier session, so each is taken off its pins and put back
-# inside the incremental session, which marks it for the global router.
+# inside the incremental session, which marks it for the global router. Reset and scan enable trees are dont_touch,
+# which is lifted for that moment.
 set names [split [string trim [read [open $::env(ECO_NETS)]]] \n]
 global_route -start_incremental
 set rerouted 0
 foreach name $names {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    set inst_held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $pin disconnect
     $pin connect $net
+    $inst setDoNotTouch $inst_held
   }
+  $net setDoNotTouch $held
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr rerouted
 }

@@ -247,6 +247,111 @@ class Simulation:
             stack.pop()
         return self.values[net]
 
+    def leaf_key(self, net):
+        """Key of a net that starts a cone: a port, a constant, or a register's or macro's output."""
+        if net in ("1'b0", "1'b1"):
+            return ("constant", net)
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("port", net)
+        name, pin = driver
+        master, _ = self.netlist.instances[name]
+        cell = self.cells[master]
+        if cell.state:
+            return ("register", register_name(name), cell.outputs[pin])
+        if cell.sequential:
+            return ("macro", name, pin)
+        return None
+
+    def structure(self, net, memo):
+        """Hash of a net's cone by cell function and pin, through buffers, so that equal hashes mean equal logic."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                memo[current] = stable_hash(key)
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            cell = self.cells[master]
+            inputs = [pins[p] for p in cell.inputs if p in pins]
+            missing = [n for n in inputs if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            if cell.outputs[pin] == "A" and len(cell.inputs) == 1:
+                memo[current] = memo[pins["A"]]
+            else:
+                memo[current] = stable_hash((drive_class(master), pin) + tuple((p, memo[pins[p]])
+                                                                              for p in cell.inputs if p in pins))
+            stack.pop()
+        return memo[net]
+
+    def cone_leaves(self, net, limit):
+        """Leaves of a net's cone, or None past the limit."""
+        leaves, seen, stack = {}, set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = self.leaf_key(current)
+            if key is not None:
+                if key[0] != "constant" and current not in self.held:
+                    leaves[key] = current
+                    if len(leaves) > limit:
+                        return None
+                continue
+            name, _ = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            stack.extend(pins[p] for p in self.cells[master].inputs if p in pins)
+        return leaves
+
+    def exhaustive(self, net, order, leaves):
+        """Values of a net over every assignment of the given leaves, in the given order."""
+        count = 1 << len(order)
+        bits = np.arange(max(count, 64), dtype=np.uint64) % np.uint64(count)
+        width = max(count, 64) // 64
+        patterns = {}
+        for index, key in enumerate(order):
+            column = ((bits >> np.uint64(index)) & np.uint64(1)).reshape(width, 64)
+            patterns[key] = (column << np.arange(64, dtype=np.uint64)).sum(axis=1, dtype=np.uint64)
+        ones = np.full(width, ~np.uint64(0))
+        zeros = np.zeros(width, np.uint64)
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                if key[0] == "constant":
+                    values[current] = ones if current.endswith("1") else zeros
+                elif current in self.held:
+                    values[current] = ones if self.held[current] else zeros
+                else:
+                    values[current] = patterns[key]
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            cell = self.cells[master]
+            missing = [pins[p] for p in cell.inputs if p in pins and pins[p] not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {p: values[pins[p]] for p in cell.inputs if p in pins}
+            values[current] = eval(self.function(cell.outputs[pin]), {}, {**scope, "ZERO": zeros, "ONE": ones})
+            stack.pop()
+        return values[net]
+
     def expression(self, instance, expression):
         master, pins = self.netlist.instances[instance]
         cell = self.cells[master]
@@ -328,24 +433,40 @@ def main():
     released_changes = sorted({key[0] for key, value in patched_points.items() if key not in ignored
                                if key not in released_points or not np.array_equal(value, released_points[key])})
 
-    # existing nets by their value, for reuse
-    index = {}
-    for net in routed.driver:
+    # Existing nets are reused only where that is exact: a cone of equal structure, or a cone of at most 14 leaves
+    # whose value agrees on every assignment of them. Agreement on random patterns alone once let nets through that
+    # differ only at a few register-port addresses.
+    routed_structure, patched_structure = {}, {}
+    by_structure = {}
+    by_value = defaultdict(list)
+    for net in list(routed.driver) + [port for port in routed.inputs if port not in held]:
+        by_structure.setdefault(routed_simulation.structure(net, routed_structure), net)
         value = routed_simulation.net(net)
-        index.setdefault((stable_hash(value.tobytes()), routed_simulation.support[net]), net)
-    for port in routed.inputs:
-        if port in held:
-            continue
-        value = routed_simulation.net(port)
-        index.setdefault((stable_hash(value.tobytes()), routed_simulation.support[port]), port)
+        by_value[(stable_hash(value.tobytes()), routed_simulation.support[net])].append(net)
 
     lines = []
     new_cells = {}
     realized = {}
 
     def existing(net):
+        found = by_structure.get(patched_simulation.structure(net, patched_structure))
+        if found is not None:
+            return found
         value = patched_simulation.net(net)
-        return index.get((stable_hash(value.tobytes()), patched_simulation.support[net]))
+        candidates = by_value.get((stable_hash(value.tobytes()), patched_simulation.support[net]), [])
+        if not candidates:
+            return None
+        leaves = patched_simulation.cone_leaves(net, 14)
+        if leaves is None:
+            return None
+        order = sorted(leaves)
+        target = patched_simulation.exhaustive(net, order, leaves)
+        for candidate in candidates[:8]:
+            other = routed_simulation.cone_leaves(candidate, 14)
+            if other is not None and set(other) <= set(leaves):
+                if np.array_equal(routed_simulation.exhaustive(candidate, order, other), target):
+                    return candidate
+        return None
 
     def realize(net):
         if net in realized:
