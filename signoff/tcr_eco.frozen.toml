@@ -6,19 +6,28 @@ reason = "the ECO removes the gates of the changed cones, renames the registers 
 except = [
   # registers whose reset value changed, under their released and their patched names (4), which the clock tree sees as new sinks
   "u_regs.u_core_running_sync.sync_meta$_DFF_PP1_",
-  "u_regs.u_core_running_sync.sync_meta$_DFF_PP0_",
+  "u_regs.u_core_running_sync.sync_meta$_DFF_P_",
   "u_regs.u_core_running_sync.sync_out$_DFF_PP1_",
-  "u_regs.u_core_running_sync.sync_out$_DFF_PP0_",
+  "u_regs.u_core_running_sync.sync_out$_DFF_P_",
   "u_regs.u_need_load_sync.sync_meta$_DFF_PP0_",
-  "u_regs.u_need_load_sync.sync_meta$_DFF_PP1_",
+  "u_regs.u_need_load_sync.sync_meta$_DFF_P_",
   "u_regs.u_need_load_sync.sync_out$_DFF_PP0_",
-  "u_regs.u_need_load_sync.sync_out$_DFF_PP1_",
-  # gates of the released cones that the patch leaves without a load (535)
+  "u_regs.u_need_load_sync.sync_out$_DFF_P_",
+  # gates of the released cones that the patch leaves without a load (654)
+  "fanout12679",
+  "fanout12680",
+  "fanout22313",
+  "fanout22315",
+  "fanout22316",
   "fanout23083",
   "fanout56273",
+  "fanout56274",
   "fanout56351",
   "fanout56352",
   "fanout56355",
+  "fanout56497",
+  "fanout56498",
+  "fanout56500",
   "fanout56608",
   "fanout56645",
   "fanout56696",
@@ -68,6 +77,7 @@ except = [
   "max_length37969",
   "max_length38641",
   "rebuffer26738",
+  "rebuffer26739",
   "rebuffer27133",
   "rebuffer27134",
   "rebuffer27410",
@@ -89,9 +99,13 @@ except = [
   "rebuffer46763",
   "rebuffer46764",
   "rebuffer46765",
+  "rebuffer9862",
   "remap40236",
   "remap48562",
-  "u_regs._2095_",
+  "u_regs._2085_",
+  "u_regs._2086_",
+  "u_regs._2090_",
+  "u_regs._2096_",
   "u_regs._2176_",
   "u_regs._2179_",
   "u_regs._2228_",
@@ -100,17 +114,25 @@ except = [
   "u_regs._2231_",
   "u_regs._2232_",
   "u_regs._2233_",
-  "u_regs._2234_",
-  "u_regs._2263_",
+  "u_regs._2245_",
+  "u_regs._2246_",
+  "u_regs._2247_",
+  "u_regs._2248_",
+  "u_regs._2249_",
+  "u_regs._2252_",
+  "u_regs._2253_",
+  "u_regs._2254_",
+  "u_regs._2255_",
+  "u_regs._2256_",
+  "u_regs._2258_",
   "u_regs._2264_",
   "u_regs._2265_",
-  "u_regs._2272_",
   "u_regs._2410_",
-  "u_regs._2411_",
   "u_regs._2412_",
+  "u_regs._2424_",
   "u_regs._2428_",
-  "u_regs._2429_",
   "u_regs._2430_",
+  "u_regs._2431_",
   "u_regs._2480_",
   "u_regs._2481_",
   "u_regs._2483_",
@@ -149,18 +171,26 @@ except = [
   "u_regs._2525_",
   "u_regs._2526_",
   "u_regs._2527_",
+  "u_regs._2528_",
+  "u_regs._2568_",
   "u_regs._2569_",
   "u_regs._2570_",
   "u_regs._2571_",
   "u_regs._2572_",
   "u_regs._2573_",
+  "u_regs._2574_",
   "u_regs._2575_",
   "u_regs._2576_",
   "u_regs._2577_",
   "u_regs._2578_",
   "u_regs._2579_",
   "u_regs._2580_",
+  "u_regs._2581_",
+  "u_regs._2582_",
   "u_regs._2583_",
+  "u_regs._2584_",
+  "u_regs._2585_",
+  "u_regs._2586_",
   "u_regs._2587_",
   "u_regs._2588_",
   "u_regs._2589_",
@@ -170,8 +200,9 @@ except = [
   "u_regs._2593_",
   "u_regs._2594_",
   "u_regs._2595_",
+  "u_regs._2608_",
+  "u_regs._2609_",
   "u_regs._2626_",
-  "u_regs._2649_",
   "u_regs._2655_",
   "u_regs._2658_",
   "u_regs._2659_",
@@ -204,6 +235,7 @@ except = [
   "u_regs._2686_",
   "u_regs._2687_",
   "u_regs._2688_",
+  "u_regs._2691_",
   "u_regs._2694_",
   "u_regs._2695_",
   "u_regs._2697_",
@@ -339,9 +371,13 @@ except = [
   "u_regs._2827_",
   "u_regs._2828_",
   "u_regs._2829_",
+  "u_regs._2830_",
   "u_regs._2831_",
   "u_regs._2832_",
   "u_regs._2833_",
+  "u_regs._2835_",
+  "u_regs._2836_",
+  "u_regs._2837_",
   "u_regs._3076_",
   "u_regs._3077_",
   "u_regs._3088_",
@@ -361,11 +397,45 @@ except = [
   "u_regs._3119_",
   "u_regs._3120_",
   "u_regs._3125_",
+  "u_regs._3137_",
   "u_regs._3138_",
+  "u_regs._3152_",
   "u_regs._3155_",
-  "u_regs._3156_",
+  "u_regs._3163_",
+  "u_regs._3166_",
+  "u_regs._3172_",
+  "u_regs._3194_",
   "u_regs._3199_",
+  "u_regs._3203_",
+  "u_regs._3206_",
+  "u_regs._3213_",
+  "u_regs._3214_",
+  "u_regs._3215_",
+  "u_regs._3216_",
+  "u_regs._3217_",
+  "u_regs._3218_",
+  "u_regs._3219_",
+  "u_regs._3220_",
+  "u_regs._3221_",
+  "u_regs._3222_",
+  "u_regs._3223_",
   "u_regs._3224_",
+  "u_regs._3225_",
+  "u_regs._3226_",
+  "u_regs._3227_",
+  "u_regs._3228_",
+  "u_regs._3229_",
+  "u_regs._3230_",
+  "u_regs._3231_",
+  "u_regs._3232_",
+  "u_regs._3233_",
+  "u_regs._3234_",
+  "u_regs._3235_",
+  "u_regs._3236_",
+  "u_regs._3237_",
+  "u_regs._3238_",
+  "u_regs._3239_",
+  "u_regs._3240_",
   "u_regs._3241_",
   "u_regs._3242_",
   "u_regs._3243_",
@@ -393,6 +463,8 @@ except = [
   "u_regs._3473_",
   "u_regs._3475_",
   "u_regs._3476_",
+  "u_regs._3478_",
+  "u_regs._3485_",
   "u_regs._3486_",
   "u_regs._3488_",
   "u_regs._3489_",
@@ -410,6 +482,8 @@ except = [
   "u_regs._3501_",
   "u_regs._3502_",
   "u_regs._3503_",
+  "u_regs._3506_",
+  "u_regs._3507_",
   "u_regs._3508_",
   "u_regs._3509_",
   "u_regs._3511_",
@@ -444,46 +518,66 @@ except = [
   "u_regs._3542_",
   "u_regs._3543_",
   "u_regs._3544_",
+  "u_regs._3548_",
+  "u_regs._3592_",
   "u_regs._3593_",
+  "u_regs._3597_",
+  "u_regs._3602_",
+  "u_regs._3608_",
+  "u_regs._3609_",
   "u_regs._3610_",
+  "u_regs._3615_",
   "u_regs._3616_",
   "u_regs._3617_",
   "u_regs._3618_",
+  "u_regs._3619_",
+  "u_regs._3624_",
   "u_regs._3625_",
   "u_regs._3626_",
   "u_regs._3627_",
+  "u_regs._3628_",
+  "u_regs._3633_",
   "u_regs._3634_",
   "u_regs._3635_",
   "u_regs._3636_",
   "u_regs._3637_",
   "u_regs._3638_",
+  "u_regs._3639_",
   "u_regs._3640_",
   "u_regs._3641_",
   "u_regs._3642_",
+  "u_regs._3643_",
   "u_regs._3644_",
   "u_regs._3645_",
   "u_regs._3646_",
+  "u_regs._3648_",
   "u_regs._3649_",
   "u_regs._3650_",
   "u_regs._3651_",
+  "u_regs._3652_",
   "u_regs._3653_",
   "u_regs._3654_",
   "u_regs._3655_",
+  "u_regs._3657_",
   "u_regs._3658_",
   "u_regs._3659_",
   "u_regs._3660_",
+  "u_regs._3661_",
   "u_regs._3662_",
   "u_regs._3663_",
   "u_regs._3664_",
+  "u_regs._3666_",
   "u_regs._3667_",
   "u_regs._3668_",
   "u_regs._3669_",
+  "u_regs._3670_",
   "u_regs._3671_",
   "u_regs._3672_",
   "u_regs._3673_",
   "u_regs._3674_",
   "u_regs._3675_",
   "u_regs._3676_",
+  "u_regs._3677_",
   "u_regs._3678_",
   "u_regs._3679_",
   "u_regs._3680_",
@@ -491,6 +585,7 @@ except = [
   "u_regs._3682_",
   "u_regs._3683_",
   "u_regs._3684_",
+  "u_regs._3685_",
   "u_regs._3686_",
   "u_regs._3687_",
   "u_regs._3688_",
@@ -498,27 +593,43 @@ except = [
   "u_regs._3690_",
   "u_regs._3691_",
   "u_regs._3692_",
+  "u_regs._3693_",
   "u_regs._3694_",
   "u_regs._3695_",
   "u_regs._3696_",
   "u_regs._3697_",
   "u_regs._3698_",
   "u_regs._3699_",
+  "u_regs._3700_",
   "u_regs._3701_",
   "u_regs._3702_",
   "u_regs._3703_",
+  "u_regs._3704_",
+  "u_regs._3705_",
   "u_regs._3706_",
   "u_regs._3707_",
+  "u_regs._3708_",
+  "u_regs._3709_",
   "u_regs._3710_",
   "u_regs._3711_",
+  "u_regs._3712_",
+  "u_regs._3713_",
   "u_regs._3714_",
+  "u_regs._3715_",
+  "u_regs._3716_",
   "u_regs._3717_",
   "u_regs._3718_",
+  "u_regs._3719_",
+  "u_regs._3720_",
   "u_regs._3721_",
   "u_regs._3722_",
+  "u_regs._3723_",
+  "u_regs._3724_",
   "u_regs._3725_",
   "u_regs._3726_",
+  "u_regs._3727_",
   "u_regs._3728_",
+  "u_regs._3729_",
   "u_regs._3730_",
   "u_regs._3732_",
   "u_regs._3733_",
@@ -532,21 +643,29 @@ except = [
   "u_regs._3821_",
   "u_regs._3822_",
   "u_regs._3823_",
+  "u_regs._3825_",
+  "u_regs._3826_",
+  "u_regs._3827_",
   "u_regs._3828_",
   "u_regs._3829_",
   "u_regs._3830_",
   "u_regs._3831_",
+  "u_regs._3834_",
+  "u_regs._3835_",
   "u_regs._3836_",
   "u_regs._3837_",
   "u_regs._3838_",
   "u_regs._3839_",
+  "u_regs._3840_",
   "u_regs._3841_",
   "u_regs._4012_",
   "u_regs._4013_",
   "u_regs._4014_",
+  "u_regs._4015_",
   "u_regs._4016_",
   "u_regs._4017_",
   "u_regs._4018_",
   "u_regs._4019_",
+  "u_regs._4027_",
   "u_regs.u_core_running_sync._03_",
 ]

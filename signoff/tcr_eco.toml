@@ -9,17 +9,17 @@ def = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.def"
 gds = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.gds"
 
 # size of the change, from the patch (build/eco/patch.json and the netlist step's log) before the layout
-# The patch copies 508 cells and renames 4 registers, which count as added and removed, and leaves 535 released gates
-# without a load. Each bound keeps about 5% over that for a repair buffer or a diode, and is set again for each patch.
+# The patch status_reset copies 605 cells and renames 4 registers, which count as added and removed, and leaves 654
+# released gates without a load. Each bound keeps about 5% over that for a repair buffer or a diode, and is set again for each patch.
 [[goal]]
 figure = "cells_added"
-max = 540
+max = 640
 
 [[goal]]
 figure = "cells_removed"
-max = 565
+max = 690
 
-# every cell but the new ones is locked while they are placed, and no repair was needed
+# every cell but the new ones is locked while they are placed, and the patch needs no repair
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,11 +28,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the patch touches 1,733 nets (the copied and swept cells' and the rewired pins'), and the router may move as many
+# the patch touches 1,867 nets (the copied and swept cells' and the rewired pins'), and the router may move as many
 # again aside
 [[goal]]
 figure = "nets_rerouted"
-max = 3500
+max = 3800
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
