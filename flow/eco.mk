@@ -4,7 +4,7 @@ ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/tcr.v
 ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 
-.PHONY: eco eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains eco-equivalence \
+.PHONY: eco eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains \
   eco-scan-sim eco-frozen eco-validate eco-signoff-frozen
 
 eco-synth: $(ECO_NETLIST)
