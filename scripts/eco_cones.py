@@ -22,6 +22,10 @@ def register_name(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
+def holds_complement(name):
+    return re.search(r"\$_S?DFFE?_[PN][PN]1", name) is not None
+
+
 def drive_class(master):
     return re.sub(r"_\d+$", "", master)
 
@@ -168,8 +172,9 @@ class Netlist:
 class Simulation:
     """Bit-parallel values of every net, with registers' states, macro outputs and inputs as leaves."""
 
-    def __init__(self, netlist, cells, seed, held):
+    def __init__(self, netlist, cells, seed, held, flipped=()):
         self.netlist, self.cells = netlist, cells
+        self.flipped = set(flipped)
         self.values, self.support = {}, {}
         self.seed, self.held = seed, held
         self.constants = {"ZERO": np.zeros(WORDS, np.uint64), "ONE": np.full(WORDS, ~np.uint64(0))}
@@ -225,6 +230,8 @@ class Simulation:
                 if cell.state:
                     key = ("register", register_name(name))
                     state = self.leaf(key)
+                    if key[1] in self.flipped:
+                        state = ~state
                     scope = {cell.state[0]: state, cell.state[1]: ~state}
                     self.values[current] = eval(self.function(cell.outputs[pin]), {}, {**scope, **self.constants})
                 else:
@@ -258,7 +265,10 @@ class Simulation:
         master, _ = self.netlist.instances[name]
         cell = self.cells[master]
         if cell.state:
-            return ("register", register_name(name), cell.outputs[pin])
+            function = cell.outputs[pin]
+            if register_name(name) in self.flipped:
+                function = {"IQ": "IQN", "IQN": "IQ"}[function]
+            return ("register", register_name(name), function)
         if cell.sequential:
             return ("macro", name, pin)
         return None
@@ -303,7 +313,7 @@ class Simulation:
             key = self.leaf_key(current)
             if key is not None:
                 if key[0] != "constant" and current not in self.held:
-                    leaves[key] = current
+                    leaves[key[:2]] = current
                     if len(leaves) > limit:
                         return None
                 continue
@@ -337,7 +347,7 @@ class Simulation:
                 elif current in self.held:
                     values[current] = ones if self.held[current] else zeros
                 else:
-                    values[current] = patterns[key]
+                    values[current] = patterns[key[:2]] ^ (ones if key[-1] == "IQN" else zeros)
                 stack.pop()
                 continue
             name, pin = self.netlist.driver[current]
@@ -371,6 +381,8 @@ class Simulation:
                     expression = getattr(cell, part)
                     if expression:
                         points[(key, part)] = self.expression(name, expression)
+                if key in self.flipped:
+                    points[(key, "next_state")] = ~points[(key, "next_state")]
             else:
                 for pin in cell.inputs:
                     if pin not in cell.clocks and pin in pins:
@@ -390,6 +402,8 @@ def main():
     parser.add_argument("--ignore-port", action="append", default=[], help="output that the layout drives anew")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--keep-polarity", action="store_true",
+                        help="a register that loses its reset keeps the polarity of the routed netlist")
     parser.add_argument("--check", action="store_true", help="fail unless the routed netlist already follows the patch")
     parser.add_argument("--patch", help="patch for the layout, one Tcl list a line")
     parser.add_argument("--summary")
@@ -403,8 +417,23 @@ def main():
     if unknown:
         sys.exit(f"FAIL  patched netlist uses cells without a model: {unknown}")
 
+    # A register that had a reset of 1 holds its complement, since the kit's flops reset to 0 alone. Where the patch
+    # takes that reset away, the flop can keep the complement, and its data and its readers stay as they are.
+    flipped = set()
+    released = Netlist(args.released, cells) if args.released else None
+    if args.keep_polarity:
+        if released is None:
+            parser.error("--keep-polarity needs --released")
+        probe = Simulation(patched, cells, args.seed, held)
+        for key, name in patched.registers.items():
+            if key not in released.registers or holds_complement(name) == holds_complement(released.registers[key]):
+                continue
+            master, _ = patched.instances[name]
+            resets = [getattr(cells[master], part) for part in ("clear", "preset") if getattr(cells[master], part)]
+            if all(not probe.expression(name, expression).any() for expression in resets):
+                flipped.add(key)
     routed_simulation = Simulation(routed, cells, args.seed, held)
-    patched_simulation = Simulation(patched, cells, args.seed, held)
+    patched_simulation = Simulation(patched, cells, args.seed, held, flipped)
     routed_points = routed_simulation.endpoints()
     patched_points = patched_simulation.endpoints()
 
@@ -426,9 +455,8 @@ def main():
               + (f", such as {changed[0]}" if changed else "") + f", seed {args.seed}")
         return 1 if changed else 0
 
-    if not (args.patch and args.summary and args.released):
+    if not (args.patch and args.summary and released):
         parser.error("--patch, --summary and --released are needed unless --check is given")
-    released = Netlist(args.released, cells)
     released_points = Simulation(released, cells, args.seed, held).endpoints()
     released_changes = sorted({key[0] for key, value in patched_points.items() if key not in ignored
                                if key not in released_points or not np.array_equal(value, released_points[key])})
@@ -448,7 +476,11 @@ def main():
     new_cells = {}
     realized = {}
 
+    # a constant gets a tie cell of its own beside its loads rather than a wire to a distant one
     def existing(net):
+        driver = patched.driver.get(net)
+        if driver is not None and not cells[patched.instances[driver[0]][0]].inputs:
+            return None
         found = by_structure.get(patched_simulation.structure(net, patched_structure))
         if found is not None:
             return found
@@ -468,6 +500,15 @@ def main():
                     return candidate
         return None
 
+    def inverter(source, owner):
+        path, _, leaf = register_name(owner).rpartition(".")
+        leaf = f"{args.prefix}inverter_{len(new_cells)}"
+        copy = f"{path}.{leaf}" if path else leaf
+        new_cells[copy] = "sg13g2_inv_1"
+        lines.extend([["cell", copy, "sg13g2_inv_1"], ["net", f"{copy}_Y"], ["connect", copy, "Y", f"{copy}_Y"],
+                      ["connect", copy, "A", source]])
+        return f"{copy}_Y"
+
     def realize(net):
         if net in realized:
             return realized[net]
@@ -482,6 +523,10 @@ def main():
         master, pins = patched.instances[name]
         if register_name(name) in added:
             realized[net] = ("net", f"{name}_{pin}")
+            return realized[net]
+        if register_name(name) in flipped:
+            routed_name = routed.registers[register_name(name)]
+            realized[net] = ("net", inverter(routed.instances[routed_name][1]["Q"], routed_name))
             return realized[net]
         if cells[master].sequential:
             raise SystemExit(f"FAIL  register or macro output {name}/{pin} has no match in the routed netlist")
@@ -528,12 +573,16 @@ def main():
         for pin in cells[master].inputs:
             if pin in cells[master].clocks or pin not in pins:
                 continue
+            inverted = key in flipped and re.search(r"\b" + pin + r"\b", cells[master].next_state) is not None
             if key not in added:
                 current = routed.instances[target][1].get(pin)
-                if current is not None and np.array_equal(routed_simulation.net(current),
-                                                          patched_simulation.net(pins[pin])):
+                wanted = patched_simulation.net(pins[pin])
+                if current is not None and np.array_equal(routed_simulation.net(current), ~wanted if inverted else wanted):
                     continue
-            lines.append(["rewire", target, pin, realize(pins[pin])[1]])
+            source = realize(pins[pin])[1]
+            if inverted:
+                source = inverter(source, f"{target}_{pin}")
+            lines.append(["rewire", target, pin, source])
 
     for key, name in sorted(patched.registers.items()):
         if key in added:
@@ -570,6 +619,7 @@ def main():
         "renamed_registers": [line[1:] for line in renames],
         "swapped_registers": [line[1:] for line in swaps],
         "changed_outputs": outputs,
+        "registers_keeping_polarity": sorted(flipped),
         "new_cells": len(new_cells),
         "new_cell_masters": {m: list(new_cells.values()).count(m) for m in sorted(set(new_cells.values()))},
         "released_to_patched_changes": released_changes,

@@ -29,18 +29,19 @@ def main():
         "[frozen]",
         f'start = "{arguments.start}"',
         "keep = [" + ", ".join(f'"{kind}"' for kind in arguments.keep) + "]",
-        'reason = "the ECO removes the gates of the changed cones, renames the registers whose reset value changed, '
+        'reason = "the ECO removes the gates of the changed cones, renames the registers whose reset changed, '
         'and places its new cells with every other cell locked; nothing else moves"',
         "except = [",
-        f"  # registers whose reset value changed, under their released and their patched names ({len(renamed)}), "
+        f"  # registers whose reset changed, under their released and their patched names ({len(renamed)}), "
         "which the clock tree sees as new sinks",
     ]
     lines += [f'  "{name}",' for pair in summary["renamed_registers"] for name in pair]
     if removed:
         lines.append(f"  # registers that the patch removes ({len(removed)})")
         lines += [f'  "{name}",' for name in removed]
-    lines.append(f"  # gates of the released cones that the patch leaves without a load ({len(swept)})")
-    lines += [f'  "{name}",' for name in swept]
+    if swept:
+        lines.append(f"  # gates of the released cones that the patch leaves without a load ({len(swept)})")
+        lines += [f'  "{name}",' for name in swept]
     lines.append("]")
     open(arguments.out, "w").write("\n".join(lines) + "\n")
     print(f"eco frozen: {len(swept)} swept cells, {len(renamed)} renamed and {len(removed)} removed registers "

@@ -8,18 +8,19 @@ synth = "build/eco/synth/tcr.v"
 def = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.def"
 gds = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.gds"
 
-# size of the change, from the patch (build/eco/patch.json and the netlist step's log) before the layout
-# The patch status_reset copies 605 cells and renames 4 registers, which count as added and removed, and leaves 654
-# released gates without a load. Each bound keeps about 5% over that for a repair buffer or a diode, and is set again for each patch.
+# size of the change, from the patch status_reset (build/eco/patch.json and the netlist step's log) before the layout
+# The patch ties the reset pins of four synchronizer flops high from one new tie cell, and renames the four, which
+# count as removed and added. The flops keep the polarity that they held, so no gate changes and none is swept.
+# Two cells more are allowed for a diode or a buffer on the five touched nets; nothing else may be removed.
 [[goal]]
 figure = "cells_added"
-max = 640
+max = 7
 
 [[goal]]
 figure = "cells_removed"
-max = 690
+max = 4
 
-# every cell but the new ones is locked while they are placed, and the patch needs no repair
+# every cell but the new one is locked while it is placed, and the patch needs no repair
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -28,11 +29,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the patch touches 1,867 nets (the copied and swept cells' and the rewired pins'), and the router may move as many
-# again aside
+# the patch touches five nets (the tie's and four reset tree leaves), and the router may push aside the wires of up
+# to about ten neighbours of each
 [[goal]]
 figure = "nets_rerouted"
-max = 3800
+max = 55
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
