@@ -161,6 +161,16 @@ the row names a sign-off run.
      - 0 with the main and extra rules; M2.j, M3.j, M2Fil.h, TM2.c open
      - 1.602 and 1.201 of SRAM
 
+   * - `ECO status_reset <eco-1.rst>`_, on release 1.1's routed database
+     - GDS with fill under the flow variant ``eco``; equivalence, chain
+       trace, scan shift and the sign-off's frozen check
+     - +0.506 (flow, without fill)
+     - 0
+     - +0.075 (flow, without fill)
+     - 0 after incremental routing
+     - 0 (router)
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
 figures with them.
