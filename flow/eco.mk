@@ -158,7 +158,7 @@ test-eco-chains:
 eco-scan-sim: $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_RESULTS)/6_final.v SCAN_STITCH_LOG= SCAN_SIM_OUT=$(ECO_BUILD)/scan_sim
 
-# the frozen table of the ECO's sign-off: every cell that the patch removes or renames, and the filler
+# the frozen table of the ECO's sign-off: every cell that the patch removes or renames
 eco-frozen: $(ECO_RESULTS)/eco_1_netlist.odb
 	python3 scripts/eco_frozen.py --summary $(ECO_SUMMARY) --netlist-log $(ECO_LOGS)/eco_1_netlist.log \
 	  --start $(ECO_RESULTS)/eco_0_routed.def --keep ports pins pin_order outline placement clock_tree \
