@@ -134,6 +134,22 @@ a tie cell has no timing arc.
      - +0.075
      - +0.075
 
+The sign-off's timing group on the ECO (``signoff run signoff/tcr_eco.toml
+--only timing --out build/eco/signoff-timing``, 21 minutes on four jobs)
+passed all eight checks, with the figures of release-2:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 823 s
+   PASS  parasitics   3 of 3 items passed, 829 s
+   PASS  slack        36 of 36 items passed, 832 s
+   PASS  corners      12 of 12 items passed, 833 s
+   PASS  exceptions   3 of 3 items passed, 1236 s
+   PASS  constrained  19 of 19 items passed, 1236 s
+   PASS  clocks       16 of 16 items passed, 1236 s
+   PASS  sdc          21 of 21 items passed, 1237 s
+   figures: period_ns=7.843 setup_slack_ns=0.50683 hold_slack_ns=0.087983 timed_endpoints=51217 ...
+
 Layout checks
 -------------
 
@@ -205,11 +221,11 @@ On four threads, beside a release sign-off on the same machine:
 Not run
 -------
 
-No whole sign-off was run. Of ``signoff/tcr_eco.toml`` only ``frozen`` and
-``goals`` ran, and the goals on ``bench_chips_per_cycle`` and
-``die_area_um2`` have no figure in such a run, so ``goals`` ends in error on
-those two. The sign-off's own timing, electrical, routing, antenna, IR,
-DRC, LVS, crossings, bench and gate-level simulation were not run on the ECO,
-nor ``make timing-filled``, ``make density`` or the hand-off views. The bench
+No whole sign-off was run. Of ``signoff/tcr_eco.toml`` only ``frozen``,
+``goals`` and the timing group ran. The goals on ``bench_chips_per_cycle``
+and ``die_area_um2`` have no figure in such a run, so ``goals`` ends in error
+on those two. The sign-off's routing, antenna, grid, IR, DRC, LVS, crossings,
+equivalence, bench and gate-level simulation were not run on the ECO, nor
+``make timing-filled``, ``make density`` or the hand-off views. The bench
 was not run on the ECO's netlist. The crossings check matters here, since two
 synchronizers lose their reset.
