@@ -98,10 +98,12 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_3_route.odb $(STAMPS)/eco_repair.
 	@grep -h "eco repair:" $(ECO_LOGS)/eco_4_repair.log
 eco-route: $(ECO_RESULTS)/5_route.odb
 
-# metal fill and the final report by the flow's own stages and rules, then the GDS without timestamps
+# metal fill and the final report by the release's fill script, rules and stages, then the GDS without timestamps
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS)
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb $(STAMPS)/final.sha $(FILL_RULES)
-	$(ECO_ORFS) USE_FILL=1 FILL_CONFIG=$(CURDIR)/$(FILL_RULES) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	FILL_INPUT=$< FILL_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb FILL_CONFIG=$(CURDIR)/$(FILL_RULES) FILL_EDGE=$(FILL_EDGE) \
+	  $(ECO_PNR) flow/fill.tcl > $(ECO_LOGS)/6_1_fill.log 2>&1 || (tail -5 $(ECO_LOGS)/6_1_fill.log; exit 1)
+	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 eco-final: $(ECO_RESULTS)/6_final.def
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
