@@ -40,10 +40,11 @@ def main():
     parser.add_argument("--out", default="build/eco")
     args = parser.parse_args()
 
+    # only the copied trees are replaced, since the ECO's synthesis and layout outputs share the folder
     out = Path(args.out)
-    shutil.rmtree(out, ignore_errors=True)
-    out.mkdir(parents=True)
+    out.mkdir(parents=True, exist_ok=True)
     for tree in args.trees:
+        shutil.rmtree(out / tree, ignore_errors=True)
         shutil.copytree(tree, out / tree, ignore=shutil.ignore_patterns("__pycache__"))
 
     # each patch whose files all lie in the copied trees, none with fuzz
