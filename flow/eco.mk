@@ -4,7 +4,7 @@ ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/tcr.v
 ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 
-.PHONY: eco eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains \
+.PHONY: eco eco-prepare eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains \
   eco-scan-sim eco-frozen eco-validate eco-signoff-frozen
 
 eco-synth: $(ECO_NETLIST)
@@ -112,8 +112,11 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	mv $@.tmp $@
 eco-gds: $(ECO_RESULTS)/6_final.gds
 
-# The patched copy comes first, in a call of its own, since its file list is read when make starts. Making it
-# empties build/eco, and the rules below then build their part of it again.
+# The patched copy comes first, in a call of its own, since its file list is read when make starts.
+eco-prepare:
+	$(MAKE) --no-print-directory $(ECO_DESIGN)
+	$(MAKE) --no-print-directory eco-synth
+
 eco:
 	$(MAKE) --no-print-directory $(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-gds $(ECO_RESULTS)/eco_0_routed.def

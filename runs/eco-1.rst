@@ -7,8 +7,7 @@ in this build folder). The patch is ``eco/status_reset.patch`` of the ECO
 sources (commit 4372c75). It takes the reset off ``u_regs.u_core_running_sync``
 and ``u_regs.u_need_load_sync``, so that both keep sampling through a
 configuration reset, and ``u_core_running_sync`` loses its reset value of 1.
-The flow is that of branch ``eco-flow`` at the commit that adds this record,
-run with ``make THREADS=4 eco`` on four threads, with the patched copy in
+The flow is that of the commit that adds this record, run with ``make THREADS=4 eco`` on four threads, with the patched copy in
 ``build/eco`` made by the ECO sources' script. The layout is written under
 the flow variant ``eco`` beside the release's.
 
