@@ -3,7 +3,7 @@ include tools/flow.mk
 SIGNOFF_OUT := $(BUILD)/signoff
 
 .PHONY: timing-filled density synth synth-report floorplan place cts grt route final gds def early check-route test-check-route \
-  signoff signoff-run ir-sources check-reports test-check-reports timing-report check-correlation \
+  signoff signoff-run signoff-eco signoff-run-eco ir-sources check-reports test-check-reports timing-report check-correlation \
   test-check-correlation \
   equivalence-routed scan-sim-routed handoff check-handoff test-check-handoff check-floorplan check-slack \
   test-check-floorplan lock validate
@@ -228,15 +228,17 @@ test-check-handoff:
 	@echo "the hand-off checks fail on the bad views of $(HANDOFF_CASES) and pass the good ones, as they should"
 
 # the sign-off: the layout from this checkout, the sign-off command on it, the project's own checks of the targets
-# that the command does not measure, and the hand-off views of the same layout; every part runs
+# that the command does not measure, and the hand-off views of the same layout; then the ECO on that layout, its own
+# sign-off and its checks; every part runs
 SIGNOFF_RUN ?= release
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := signoff-run check-correlation check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
   reset-sim-netlist test-latency timing-filled handoff check-handoff
+SIGNOFF_ECO_PARTS := eco signoff-run-eco equivalence-eco eco-chains eco-scan-sim
 
-signoff: $(RESULTS)/6_final.gds
+define run_parts
 	@passed=0; failed=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in $(1); do \
 	  echo "== $$part"; \
 	  if $(MAKE) --no-print-directory $$part; then \
 	    passed=$$((passed + 1)); echo "pass  $$part"; \
@@ -246,6 +248,16 @@ signoff: $(RESULTS)/6_final.gds
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+signoff: $(RESULTS)/6_final.gds
+	$(call run_parts,$(SIGNOFF_PARTS) $(SIGNOFF_ECO_PARTS))
+
+signoff-eco: $(RESULTS)/6_final.gds
+	$(call run_parts,$(SIGNOFF_ECO_PARTS))
+
+signoff-run-eco:
+	signoff run signoff/tcr_eco.toml --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN)-eco -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-run: $(RESULTS)/6_final.gds
 	signoff run signoff/tcr.toml --out $(SIGNOFF_OUT)/$(SIGNOFF_RUN) -j $(THREADS) $(SIGNOFF_ARGS)
