@@ -46,13 +46,15 @@ $(ECO_RESULTS)/eco_0_routed.def: $(ECO_START)
 
 # registers and outputs whose function differs, and the cells that the patched synthesis gives them
 # Scan enable is held low, so each scan flop compares on its data pin. The scan outputs are the chains' ends in the
-# layout and tied low in the RTL. A register that loses a reset of 1 keeps the complement that it held.
-$(eval $(call content_stamp,eco_patch,scripts/eco_cones.py))
+# layout and tied low in the RTL. A register that loses a reset of 1 takes the polarity of the patched synthesis, and
+# its readers' cones come with it: kept as the complement, it held the sign-off's equivalence to the RTL and to the
+# synthesis at 277 differing registers, since those pair registers by name with their polarity.
+$(eval $(call content_stamp,eco_patch,scripts/eco_cones.py flow/eco.mk))
 ECO_PATCH := $(ECO_BUILD)/patch.tcl
 ECO_SUMMARY := $(ECO_BUILD)/patch.json
 $(ECO_PATCH): $(ECO_RESULTS)/eco_0_routed.v $(ECO_NETLIST) $(NETLIST) $(STAMPS)/eco_patch.sha
 	python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --routed $< --patched $(ECO_NETLIST) \
-	  --released $(NETLIST) --keep-polarity --hold scan_en=0 --ignore-port 'scan_out*' --patch $@.tmp --summary $(ECO_SUMMARY) \
+	  --released $(NETLIST) --hold scan_en=0 --ignore-port 'scan_out*' --patch $@.tmp --summary $(ECO_SUMMARY) \
 	  | tee $(ECO_LOGS)/eco_patch.log
 	mv $@.tmp $@
 eco-patch: $(ECO_PATCH)
@@ -67,7 +69,7 @@ $(ECO_RESULTS)/eco_1_netlist.odb: $(ECO_START) $(ECO_PATCH) $(STAMPS)/eco_netlis
 	  $(ECO_PNR) flow/eco_netlist.tcl > $(ECO_LOGS)/eco_1_netlist.log 2>&1 || (tail -5 $(ECO_LOGS)/eco_1_netlist.log; exit 1)
 	@tail -1 $(ECO_LOGS)/eco_1_netlist.log
 	python3 scripts/eco_cones.py $(addprefix --liberty ,$(ECO_LIBS)) --routed $(ECO_RESULTS)/eco_1_netlist.v \
-	  --patched $(ECO_NETLIST) --released $(NETLIST) --keep-polarity --hold scan_en=0 --ignore-port 'scan_out*' \
+	  --patched $(ECO_NETLIST) --released $(NETLIST) --hold scan_en=0 --ignore-port 'scan_out*' \
 	  --check --seed 2 \
 	  | tee $(ECO_LOGS)/eco_1_check.log
 	grep -q "^eco cones: 0 endpoints" $(ECO_LOGS)/eco_1_check.log

@@ -9,18 +9,19 @@ def = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.def"
 gds = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.gds"
 
 # size of the change, from the patch status_reset (build/eco/patch.json and the netlist step's log) before the layout
-# The patch ties the reset pins of four synchronizer flops high from one new tie cell, and renames the four, which
-# count as removed and added. The flops keep the polarity that they held, so no gate changes and none is swept.
-# Two cells more are allowed for a diode or a buffer on the five touched nets; nothing else may be removed.
+# The synchronizer of rst_n loses its reset of 1, so its flops store the true value as in the patched synthesis, and
+# the cones of the 280 registers that read it are copied in: 606 cells, 4 of them the renamed flops and one a tie
+# cell. 654 released gates are swept and the 4 flops' old names removed. Each maximum keeps about 5% over the patch
+# for a diode or a repair buffer.
 [[goal]]
 figure = "cells_added"
-max = 7
+max = 640
 
 [[goal]]
 figure = "cells_removed"
-max = 4
+max = 690
 
-# every cell but the new one is locked while it is placed, and the patch needs no repair
+# every cell but the new ones is locked while they are placed, and the patch needs no repair
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -29,11 +30,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the patch touches five nets (the tie's and four reset tree leaves), and the router may push aside the wires of up
-# to about ten neighbours of each
+# the patch touches 1,867 nets (the copied and swept cells' and the rewired pins'), and the router may push aside as
+# many again
 [[goal]]
 figure = "nets_rerouted"
-max = 55
+max = 3800
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
