@@ -172,7 +172,8 @@ the row names a sign-off run.
        clean on two regions
      - 1.602 and 1.201 of SRAM
 
-   * - `ECO status_reset <eco-1.rst>`_, on release 1.1's routed database
+   * - `ECO status_reset <eco-1.rst>`_, flops kept as the complement, on
+       release 1.1's routed database
      - GDS with fill under the flow variant ``eco``; equivalence, chain
        trace, scan shift and the sign-off's frozen check
      - +0.506 (flow, without fill)

@@ -228,3 +228,12 @@ equivalence, bench and gate-level simulation were not run on the ECO, nor
 ``make timing-filled``, ``make density`` or the hand-off views. The bench
 was not run on the ECO's netlist. The crossings check matters here, since two
 synchronizers lose their reset.
+
+Superseded
+----------
+
+The sign-off's equivalence later failed on this ECO at 277 registers, since
+it pairs registers by name and the two flops of ``u_core_running_sync`` hold
+the complement of the RTL's. The ECO now takes the patched synthesis's
+polarity, at 606 cells copied and 654 swept (runs, Sign-off of the ECO
+status_reset).
