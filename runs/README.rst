@@ -193,6 +193,17 @@ the row names a sign-off run.
      - 0 (router)
      - 1.602 and 1.201 of SRAM
 
+   * - `Sign-off of the ECO status_reset <eco-2.rst>`_, runs eco-2 and
+       eco-4, commits 839d674 and 7e096f0
+     - ECO layout, sign-off under ``--only`` without the decks: first ECO
+       fails equivalence, second fails electrical (fanout, capacitance)
+     - +0.507 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0 (router)
+     - not run
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill, which
 ``signoff run --record`` wrote. The record check of a later run compares its
 figures with them.
