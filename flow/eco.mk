@@ -93,7 +93,7 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_place.odb $(STAMPS)/eco_rou
 # the flow's routed repair, only where the patch left a setup or hold miss
 $(eval $(call content_stamp,eco_repair,flow/eco_repair.tcl tools/routed_repair.tcl flow/route_eco.tcl))
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_3_route.odb $(STAMPS)/eco_repair.sha
-	$(ECO_ENV) ECO_IN=$< ECO_OUT=$@ ROUTED_REPAIR=tools/routed_repair.tcl ROUTE_ECO=flow/route_eco.tcl \
+	$(ECO_ENV) ECO_IN=$< ECO_OUT=$@ ROUTED_REPAIR=tools/routed_repair.tcl ROUTE_ECO=flow/route_eco.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  ROUTED_SETUP_MARGIN=0.6 ROUTED_HOLD_MARGIN=0.1 ROUTED_SLEW_MARGIN=30 ROUTED_CAP_MARGIN=40 \
 	  $(ECO_PNR) flow/eco_repair.tcl > $(ECO_LOGS)/eco_4_repair.log 2>&1 || (tail -5 $(ECO_LOGS)/eco_4_repair.log; exit 1)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

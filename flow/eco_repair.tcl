@@ -17,13 +17,33 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco repair: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
 
-if {$setup < 0 || $hold < 0} {
+# copied cones add loads to released drivers, so fanout and capacitance start the repair as well
+set fanout [sta::max_fanout_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+set slew [sta::max_slew_violation_count]
+puts "eco repair: $fanout fanout, $capacitance capacitance and $slew slew violations"
+
+if {$setup < 0 || $hold < 0 || $fanout || $capacitance || $slew} {
   puts "eco repair: routed repair"
+
+  # released and copied cells stay where they are, and only the repair's own cells are placed, with the filler out
+  remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   source $::env(ROUTED_REPAIR)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  filler_placement $::env(FILL_CELLS)
   source $::env(ROUTE_ECO)
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
   puts [format "eco repair: after repair, worst setup slack %.3f ns, worst hold slack %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts "eco repair: after repair, [sta::max_fanout_violation_count] fanout, [sta::max_capacitance_violation_count]\
+    capacitance and [sta::max_slew_violation_count] slew violations"
 } else {
   puts "eco repair: nothing to repair"
 }

@@ -193,10 +193,11 @@ the row names a sign-off run.
      - 0 (router)
      - 1.602 and 1.201 of SRAM
 
-   * - `Sign-off of the ECO status_reset <eco-2.rst>`_, runs eco-2 and
-       eco-4, commits 839d674 and 7e096f0
+   * - `Sign-off of the ECO status_reset <eco-2.rst>`_, runs eco-2, eco-4
+       and eco-6
      - ECO layout, sign-off under ``--only`` without the decks: first ECO
-       fails equivalence, second fails electrical (fanout, capacitance)
+       fails equivalence, second fails electrical, third (with repair) fails
+       the size goals
      - +0.507 (sign-off)
      - 0
      - +0.090 (sign-off)

@@ -137,16 +137,53 @@ The flow's own timing of this ECO (``make eco-timing``) gives setup
 in ``shift`` against the release's +5.233 ns, and hold +0.073 ns at the fast
 corner against +0.075 ns. The shift path was not read.
 
+Repair of the reused drivers
+----------------------------
+
+The ECO's repair step now also runs on fanout, capacitance and slew
+violations, with the filler out and every placed cell locked, so that only
+the repair's own cells are placed. Run ``eco-6`` judged the result (commit
+that adds this section):
+
+.. code-block:: text
+
+   eco repair: 11 fanout, 515 capacitance and 0 slew violations
+   eco repair: routed repair
+   eco repair: after repair, worst setup slack 0.660 ns, worst hold slack 0.101 ns
+
+   signoff run signoff/tcr_eco.toml --only electrical,frozen,goals,slack,equiv,routing,antenna,placement \
+     --out build/flow/signoff/eco-6 -j 6
+
+   PASS  equiv        6 of 6 items passed, 489 s
+   PASS  frozen       7 of 7 items passed, 514 s
+   PASS  electrical   19 of 19 items passed, 574 s
+   PASS  slack        36 of 36 items passed, 576 s
+   FAIL  goals        3 of 7 items passed, 0 s
+           fail cells_added: 900 (at most 640)
+           fail cells_removed: 815 (at most 690)
+           fail nets_rerouted: 6654 (at most 3800)
+   SIGNOFF FAIL tcr-eco (not signed off): 7 passed; failed: goals
+
+The capacitance count of the repair step is taken against the flow's own
+260 fF setting, not the sign-off's 300 fF, so it is never zero and the
+repair runs on every ECO. The flow's routed repair works on the whole
+design: it inserted 131 buffers in 120 nets in its design repair and 38
+more with 7 hold buffers, and replaced 157 released buffers, so the change
+outgrew the goals that were set from the patch. No cell moved or was
+resized, setup is +0.507 ns and hold +0.088 ns at sign-off, and the
+project's equivalence and chain trace pass on this netlist. The goals stay
+as set.
+
 Open
 ----
 
 The ECO is not signed off:
 
-- ``electrical`` fails. The copied cones take their inputs from released
-  nets, and eleven released fanout buffers now drive 24 loads against the
-  kit's 8, and seven drivers carry up to 344 fF against 300 fF. The ECO's
-  repair step runs only on a timing miss, so nothing repaired them.
+- ``goals`` fails on the change's size. A repair limited to the drivers that
+  the copied cones load, with a trigger at the sign-off's limits, is the next
+  step.
 - ``record`` needs a row of ``tcr-eco`` in ``runs/signoff.csv``, which a
   passing whole run writes with ``--record``.
-- The DRC and LVS decks were not run on either ECO, and no whole run of the
-  ECO's configuration was made.
+- The DRC and LVS decks were not run on any ECO, and no whole run of the
+  ECO's configuration was made. The bench, coverage, mutants and gate-level
+  simulation ran on the first ECO only (run ``eco-2``).
