@@ -168,7 +168,8 @@ The capacitance count of the repair step is taken against the flow's own
 260 fF setting, not the sign-off's 300 fF, so it is never zero and the
 repair runs on every ECO. The flow's routed repair works on the whole
 design: it inserted 131 buffers in 120 nets in its design repair and 38
-more with 7 hold buffers, and replaced 157 released buffers, so the change
+more with 7 hold buffers, and 157 released cells beyond the patch's 658
+were removed, so the change
 outgrew the goals that were set from the patch. No cell moved or was
 resized, setup is +0.507 ns and hold +0.088 ns at sign-off, and the
 project's equivalence and chain trace pass on this netlist. The goals stay
