@@ -111,3 +111,8 @@ The run's ECO is the first one, whose flops kept the complement. Run
 ``ci-4`` on commit 7e096f0, whose ECO follows the synthesis's polarity and
 copies 606 cells, passed all 27 steps in 1,656 s (27.6 minutes) beside the
 ECO's sign-off run ``eco-4`` on 6 threads. Its ECO layout step took 381 s.
+
+Run ``ci-5`` on commit 27bebb0, whose ECO repair also mends electrical
+misses, passed all 27 steps in 1,606 s (26.8 minutes) with the machine
+otherwise idle. Its ECO layout step took 498 s and the ECO's equivalence
+217 s, and these two end the run.
