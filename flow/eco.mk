@@ -90,11 +90,12 @@ $(ECO_RESULTS)/eco_3_route.odb: $(ECO_RESULTS)/eco_2_place.odb $(STAMPS)/eco_rou
 	  $(ECO_PNR) flow/eco_route.tcl > $(ECO_LOGS)/eco_3_route.log 2>&1 || (tail -5 $(ECO_LOGS)/eco_3_route.log; exit 1)
 	@grep -h "eco route:\|Number of violations" $(ECO_LOGS)/eco_3_route.log | tail -2
 
-# the flow's routed repair, only where the patch left a setup or hold miss
-$(eval $(call content_stamp,eco_repair,flow/eco_repair.tcl tools/routed_repair.tcl flow/route_eco.tcl))
+# repair held to the nets that the patch touched: buffers for fanout, capacitance and slew, and setup and hold only
+# where a miss is left; the capacitance margin covers the slow corner's 1.12 times the extraction
+$(eval $(call content_stamp,eco_repair,flow/eco_repair.tcl flow/route_eco.tcl))
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/eco_3_route.odb $(STAMPS)/eco_repair.sha
-	$(ECO_ENV) ECO_IN=$< ECO_OUT=$@ ROUTED_REPAIR=tools/routed_repair.tcl ROUTE_ECO=flow/route_eco.tcl FILL_CELLS="$(ECO_FILL_CELLS)" \
-	  ROUTED_SETUP_MARGIN=0.6 ROUTED_HOLD_MARGIN=0.1 ROUTED_SLEW_MARGIN=30 ROUTED_CAP_MARGIN=40 \
+	$(ECO_ENV) ECO_IN=$< ECO_OUT=$@ ECO_NETS=$(ECO_RESULTS)/eco_1_nets.txt ROUTE_ECO=flow/route_eco.tcl \
+	  FILL_CELLS="$(ECO_FILL_CELLS)" ECO_SLEW_MARGIN=30 ECO_CAP_MARGIN=15 ECO_HOLD_MARGIN=0.05 ANTENNA_ROUNDS=5 \
 	  $(ECO_PNR) flow/eco_repair.tcl > $(ECO_LOGS)/eco_4_repair.log 2>&1 || (tail -5 $(ECO_LOGS)/eco_4_repair.log; exit 1)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	@grep -h "eco repair:" $(ECO_LOGS)/eco_4_repair.log

@@ -13,3 +13,17 @@ tcr,setup_slack_ns,0.506833
 tcr,synth_cells,114548
 tcr,timed_endpoints,51221
 tcr,wire_length_um,8.037e+06
+tcr-eco,bench_chips_per_cycle,1.9998
+tcr-eco,cell_area_um2,1.89463e+06
+tcr-eco,core_area_um2,4.49449e+06
+tcr-eco,die_area_um2,4.55487e+06
+tcr-eco,excepted_endpoints,2130
+tcr-eco,exceptions,15
+tcr-eco,hold_slack_ns,0.08994
+tcr-eco,max_delays_ns,7.843
+tcr-eco,period_ns,7.843
+tcr-eco,power_mw,120.961
+tcr-eco,setup_slack_ns,0.503856
+tcr-eco,synth_cells,114956
+tcr-eco,timed_endpoints,51217
+tcr-eco,wire_length_um,8.16376e+06

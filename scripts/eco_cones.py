@@ -11,6 +11,8 @@ from collections import defaultdict
 import numpy as np
 
 WORDS = 512
+# the Liberty's max_fanout of the kit's cells
+FANOUT_LIMIT = 8
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z]+_[A-Z0-9]+_$")
 
 
@@ -464,11 +466,14 @@ def main():
     # Existing nets are reused only where that is exact: a cone of equal structure, or a cone of at most 14 leaves
     # whose value agrees on every assignment of them. Agreement on random patterns alone once let nets through that
     # differ only at a few register-port addresses.
+    # Buffers are transparent to the structure, so the root of a fanout tree and each of its branches are equal
+    # nets: a copied load takes the branch with the fewest loads, since one branch taking every copied load gave
+    # released fanout buffers 24 loads against the Liberty's limit of 8.
     routed_structure, patched_structure = {}, {}
-    by_structure = {}
+    by_structure = defaultdict(list)
     by_value = defaultdict(list)
     for net in list(routed.driver) + [port for port in routed.inputs if port not in held]:
-        by_structure.setdefault(routed_simulation.structure(net, routed_structure), net)
+        by_structure[routed_simulation.structure(net, routed_structure)].append(net)
         value = routed_simulation.net(net)
         by_value[(stable_hash(value.tobytes()), routed_simulation.support[net])].append(net)
 
@@ -482,7 +487,7 @@ def main():
         if driver is not None and not cells[patched.instances[driver[0]][0]].inputs:
             return None
         found = by_structure.get(patched_simulation.structure(net, patched_structure))
-        if found is not None:
+        if found:
             return found
         value = patched_simulation.net(net)
         candidates = by_value.get((stable_hash(value.tobytes()), patched_simulation.support[net]), [])
@@ -497,8 +502,21 @@ def main():
             other = routed_simulation.cone_leaves(candidate, 14)
             if other is not None and set(other) <= set(leaves):
                 if np.array_equal(routed_simulation.exhaustive(candidate, order, other), target):
-                    return candidate
+                    return by_structure[routed_simulation.structure(candidate, routed_structure)]
         return None
+
+    loads = {net: len(pins) for net, pins in routed.loads.items()}
+
+    def source(net):
+        """Net that a copied load of a patched net takes: among equal released nets, the first with room for one
+        more load, else the one with the fewest."""
+        kind, found = realize(net)
+        if kind == "net":
+            return found
+        roomy = [candidate for candidate in found if loads.get(candidate, 0) < FANOUT_LIMIT]
+        chosen = roomy[0] if roomy else min(found, key=lambda candidate: loads.get(candidate, 0))
+        loads[chosen] = loads.get(chosen, 0) + 1
+        return chosen
 
     def inverter(source, owner):
         path, _, leaf = register_name(owner).rpartition(".")
@@ -515,7 +533,7 @@ def main():
         found = existing(net)
         driver = patched.driver.get(net)
         if found is not None:
-            realized[net] = ("net", found)
+            realized[net] = ("pool", found)
             return realized[net]
         if driver is None:
             raise SystemExit(f"FAIL  patched net {net} has no driver and no match in the routed netlist")
@@ -541,7 +559,7 @@ def main():
         lines.append(["connect", copy, pin, copy_net])
         for input_pin in cells[master].inputs:
             if input_pin in pins:
-                lines.append(["connect", copy, input_pin, realize(pins[input_pin])[1]])
+                lines.append(["connect", copy, input_pin, source(pins[input_pin])])
         return realized[net]
 
     sys.setrecursionlimit(100000)
@@ -579,10 +597,10 @@ def main():
                 wanted = patched_simulation.net(pins[pin])
                 if current is not None and np.array_equal(routed_simulation.net(current), ~wanted if inverted else wanted):
                     continue
-            source = realize(pins[pin])[1]
+            driver = source(pins[pin])
             if inverted:
-                source = inverter(source, f"{target}_{pin}")
-            lines.append(["rewire", target, pin, source])
+                driver = inverter(driver, f"{target}_{pin}")
+            lines.append(["rewire", target, pin, driver])
 
     for key, name in sorted(patched.registers.items()):
         if key in added:
@@ -598,7 +616,7 @@ def main():
 
     outputs = [key[1] for key in changed if key[0] == "port"]
     for port in outputs:
-        lines.append(["output", port, realize(port)[1]])
+        lines.append(["output", port, source(port)])
     for key in removed:
         lines.append(["unregister", routed.registers[key]])
     lines.extend(swaps)

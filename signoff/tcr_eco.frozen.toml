@@ -13,22 +13,11 @@ except = [
   "u_regs.u_need_load_sync.sync_meta$_DFF_P_",
   "u_regs.u_need_load_sync.sync_out$_DFF_PP0_",
   "u_regs.u_need_load_sync.sync_out$_DFF_P_",
-  # gates of the released cones that the patch leaves without a load (654)
-  "fanout12679",
-  "fanout12680",
-  "fanout22313",
-  "fanout22315",
-  "fanout22316",
+  # gates of the released cones that the patch leaves without a load (638)
   "fanout23083",
   "fanout56273",
-  "fanout56274",
   "fanout56351",
   "fanout56352",
-  "fanout56355",
-  "fanout56497",
-  "fanout56498",
-  "fanout56500",
-  "fanout56608",
   "fanout56645",
   "fanout56696",
   "load_slew22303",
@@ -76,7 +65,6 @@ except = [
   "max_length37968",
   "max_length37969",
   "max_length38641",
-  "rebuffer26738",
   "rebuffer26739",
   "rebuffer27133",
   "rebuffer27134",
@@ -404,10 +392,7 @@ except = [
   "u_regs._3163_",
   "u_regs._3166_",
   "u_regs._3172_",
-  "u_regs._3194_",
-  "u_regs._3199_",
   "u_regs._3203_",
-  "u_regs._3206_",
   "u_regs._3213_",
   "u_regs._3214_",
   "u_regs._3215_",
@@ -666,6 +651,5 @@ except = [
   "u_regs._4017_",
   "u_regs._4018_",
   "u_regs._4019_",
-  "u_regs._4027_",
   "u_regs.u_core_running_sync._03_",
 ]

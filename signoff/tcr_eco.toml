@@ -11,8 +11,9 @@ gds = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.gds"
 # size of the change, from the patch status_reset (build/eco/patch.json and the netlist step's log) before the layout
 # The synchronizer of rst_n loses its reset of 1, so its flops store the true value as in the patched synthesis, and
 # the cones of the 280 registers that read it are copied in: 606 cells, 4 of them the renamed flops and one a tie
-# cell. 654 released gates are swept and the 4 flops' old names removed. Each maximum keeps about 5% over the patch
-# for a diode or a repair buffer.
+# cell. 654 released gates were swept and the 4 flops' old names removed when these maxima were set; 652 are swept
+# since copied loads take the fanout branches with room. Each maximum keeps about 5% over the patch for a diode or a
+# repair buffer.
 [[goal]]
 figure = "cells_added"
 max = 640
@@ -21,7 +22,7 @@ max = 640
 figure = "cells_removed"
 max = 690
 
-# every cell but the new ones is locked while they are placed, and the patch needs no repair
+# every cell but the new ones is locked while they are placed, and the repair resizes no released cell
 [[goal]]
 figure = "cells_moved"
 max = 0
