@@ -126,44 +126,51 @@ test-check-correlation:
 # Each model is written in a session of its own with one corner loaded, from the constraints without their
 # driving cells, whose delay the model would otherwise count into every arc.
 HANDOFF := build/handoff
-handoff: $(RESULTS)/6_final.gds $(SPEF_SLOW) $(SPEF_SLOW:_slow.spef=_fast.spef)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/tcr.gds
-	cp $(RESULTS)/6_final_slow.spef $(HANDOFF)/tcr_slow.spef
-	cp $(RESULTS)/6_final_fast.spef $(HANDOFF)/tcr_fast.spef
-	cp $(RESULTS)/6_filled_slow.spef $(HANDOFF)/tcr_slow_filled.spef
-	cp $(RESULTS)/6_filled_fast.spef $(HANDOFF)/tcr_fast_filled.spef
+# $(1) the layout's results, $(2) the hand-off folder
+define handoff_views
+	rm -rf $(2) && mkdir -p $(2)
+	cp $(1)/6_final.gds $(2)/tcr.gds
+	cp $(1)/6_final_slow.spef $(2)/tcr_slow.spef
+	cp $(1)/6_final_fast.spef $(2)/tcr_fast.spef
+	cp $(1)/6_filled_slow.spef $(2)/tcr_slow_filled.spef
+	cp $(1)/6_filled_fast.spef $(2)/tcr_fast_filled.spef
 	for mode in func shift; do \
-	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOFF)/tcr_slow.spef \
-	  HANDOFF_MODE_SDC=constraints/tcr_$$mode.sdc HANDOFF_OUT=$(HANDOFF)/tcr_$$mode.sdc SRAM_MASTER=$(SRAM_MASTER) \
-	  $(PNR_EXE) -exit -no_init flow/handoff_sdc.tcl > $(HANDOFF)/sdc_$$mode.log 2>&1 || exit 1; \
+	  HANDOFF_ODB=$(1)/6_final.odb HANDOFF_SPEF=$(2)/tcr_slow.spef \
+	  HANDOFF_MODE_SDC=constraints/tcr_$$mode.sdc HANDOFF_OUT=$(2)/tcr_$$mode.sdc SRAM_MASTER=$(SRAM_MASTER) \
+	  $(PNR_EXE) -exit -no_init flow/handoff_sdc.tcl > $(2)/sdc_$$mode.log 2>&1 || exit 1; \
 	done
-	grep -v "set_driving_cell" constraints/tcr_func.sdc > $(HANDOFF)/model.sdc
+	grep -v "set_driving_cell" constraints/tcr_func.sdc > $(2)/model.sdc
 	for corner in slow fast; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(HANDOFF)/model.sdc HANDOFF_SPEF=$(HANDOFF)/tcr_$${corner}_filled.spef HANDOFF_DIR=$(HANDOFF) \
-	  SRAM_MASTER=RM_IHPSG13_1P_512x64_c2_bm_bist \
-	  $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 || exit 1; \
+	  HANDOFF_CORNER=$$corner HANDOFF_ODB=$(1)/6_final.odb \
+	  HANDOFF_SDC=$(2)/model.sdc HANDOFF_SPEF=$(2)/tcr_$${corner}_filled.spef HANDOFF_DIR=$(2) \
+	  SRAM_MASTER=$(SRAM_MASTER) \
+	  $(PNR_EXE) -exit -no_init flow/handoff.tcl > $(2)/$$corner.log 2>&1 || exit 1; \
 	done
-	rm $(HANDOFF)/model.sdc
-	ls $(HANDOFF)
+	rm $(2)/model.sdc
+	ls $(2)
+endef
+handoff: $(RESULTS)/6_final.gds $(SPEF_SLOW) $(SPEF_SLOW:_slow.spef=_fast.spef)
+	$(call handoff_views,$(RESULTS),$(HANDOFF))
 
 # hand-off views as an integrator reads them: each constraint file and model in a fresh timer session, the models at
 # the port budgets against the flow's final timing with the fill, and the abstract against the final DEF; every part
 # runs
-HANDOFF_CHECK := $(BUILD)/handoff_check
 HANDOFF_TIMER = python3 scripts/check_handoff.py --timer "$(PNR_EXE) -exit -no_init" \
   $(addprefix --allow ,$(TIMER_ALLOWED))
-check-handoff: $(BUILD)/timing_filled_func_slow.log $(BUILD)/timing_filled_func_fast.log
+# $(1) the layout's results, $(2) the hand-off folder, $(3) the folder of its timing reports, $(4) the check's folder
+define check_handoff_views
 	@failed=0; \
-	$(HANDOFF_TIMER) --script flow/check_sdc.tcl --out $(HANDOFF_CHECK) sdc --netlist $(HANDOFF)/tcr.v \
-	  --spef $(HANDOFF)/tcr_slow.spef $(HANDOFF)/tcr_func.sdc $(HANDOFF)/tcr_shift.sdc || failed=1; \
-	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(HANDOFF_CHECK) model --model $(HANDOFF)/tcr_slow.lib \
-	  --corner slow_1p08V_125C --check setup --flow-report $(BUILD)/timing_filled_func_slow.log || failed=1; \
-	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(HANDOFF_CHECK) model --model $(HANDOFF)/tcr_fast.lib \
-	  --corner fast_1p32V_m40C --check hold --flow-report $(BUILD)/timing_filled_func_fast.log || failed=1; \
-	python3 scripts/check_lef.py --lef $(HANDOFF)/tcr.lef --def $(RESULTS)/6_final.def || failed=1; \
+	$(HANDOFF_TIMER) --script flow/check_sdc.tcl --out $(4) sdc --netlist $(2)/tcr.v \
+	  --spef $(2)/tcr_slow.spef $(2)/tcr_func.sdc $(2)/tcr_shift.sdc || failed=1; \
+	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(4) model --model $(2)/tcr_slow.lib \
+	  --corner slow_1p08V_125C --check setup --flow-report $(3)/timing_filled_func_slow.log || failed=1; \
+	$(HANDOFF_TIMER) --script flow/check_model.tcl --out $(4) model --model $(2)/tcr_fast.lib \
+	  --corner fast_1p32V_m40C --check hold --flow-report $(3)/timing_filled_func_fast.log || failed=1; \
+	python3 scripts/check_lef.py --lef $(2)/tcr.lef --def $(1)/6_final.def || failed=1; \
 	[ $$failed -eq 0 ]
+endef
+check-handoff: $(BUILD)/timing_filled_func_slow.log $(BUILD)/timing_filled_func_fast.log
+	$(call check_handoff_views,$(RESULTS),$(HANDOFF),$(BUILD),$(BUILD)/handoff_check)
 
 # the checks must fail on constraints that source a missing file or name a missing port, on a model that loads with
 # warnings, leaves ports untimed and disagrees with the sign-off's or the flow's slack, on a flow report with an
@@ -234,7 +241,7 @@ SIGNOFF_RUN ?= release
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := signoff-run check-correlation check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
   reset-sim-netlist test-latency timing-filled handoff check-handoff
-SIGNOFF_ECO_PARTS := eco signoff-run-eco equivalence-eco eco-chains eco-scan-sim
+SIGNOFF_ECO_PARTS := eco signoff-run-eco equivalence-eco eco-chains eco-scan-sim eco-handoff eco-check-handoff
 
 define run_parts
 	@passed=0; failed=0; \

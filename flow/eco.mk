@@ -5,7 +5,7 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/tcr.v
 ECO_RTL_FILES = $(if $(wildcard $(ECO_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'))
 
 .PHONY: eco eco-prepare eco-synth eco-patch eco-route eco-final eco-gds eco-timing eco-chains test-eco-chains \
-  eco-scan-sim eco-frozen eco-validate eco-signoff-frozen
+  eco-handoff eco-check-handoff eco-scan-sim eco-frozen eco-validate eco-signoff-frozen
 
 eco-synth: $(ECO_NETLIST)
 
@@ -124,29 +124,51 @@ eco:
 	$(MAKE) --no-print-directory $(ECO_DESIGN)
 	$(MAKE) --no-print-directory eco-gds $(ECO_RESULTS)/eco_0_routed.def
 
-# final timing on the sign-off's extraction, as the release's timing report
+# final timing on the sign-off's extraction, as the release's timing report, and parasitics with the fill as a
+# grounded net for the hand-off, as the release's
 ECO_SPEF := $(ECO_RESULTS)/6_final_slow.spef
-$(ECO_SPEF): $(ECO_RESULTS)/6_final.def $(STAMPS)/extract.sha
-	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$(ECO_RESULTS)/6_final_typ.spef \
+ECO_SPEF_SLOW := $(ECO_SPEF) $(ECO_RESULTS)/6_filled_slow.spef
+$(ECO_SPEF_SLOW): $(ECO_RESULTS)/%_slow.spef: $(ECO_RESULTS)/%.def $(STAMPS)/extract.sha
+	EXTRACT_LEFS="$(EXTRACT_LEFS)" EXTRACT_DEF=$< EXTRACT_SPEF=$(ECO_RESULTS)/$*_typ.spef \
 	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  $(EXTRACT_EXE) -no_splash -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_LOGS)/6_final_extract.log 2>&1 \
-	  || (tail -5 $(ECO_LOGS)/6_final_extract.log; exit 1)
+	  $(EXTRACT_EXE) -no_splash -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_LOGS)/$*_extract.log 2>&1 \
+	  || (tail -5 $(ECO_LOGS)/$*_extract.log; exit 1)
 	for corner in fast:0.88 slow:1.12; do \
-	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(ECO_RESULTS)/6_final_typ.spef > $(ECO_RESULTS)/6_final_$${corner%:*}.spef; \
-	  grep -q "^\*C_UNIT $${corner#*:} PF$$" $(ECO_RESULTS)/6_final_$${corner%:*}.spef || exit 1; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $${corner#*:} PF/" $(ECO_RESULTS)/$*_typ.spef > $(ECO_RESULTS)/$*_$${corner%:*}.spef; \
+	  grep -q "^\*C_UNIT $${corner#*:} PF$$" $(ECO_RESULTS)/$*_$${corner%:*}.spef || exit 1; \
 	done
+$(ECO_SPEF_SLOW:_slow.spef=_fast.spef): $(ECO_RESULTS)/%_fast.spef: $(ECO_RESULTS)/%_slow.spef
+	@test -f $@
 
-# both modes at both corners, setup and hold of each
+$(ECO_RESULTS)/6_filled.def: $(ECO_RESULTS)/6_final.def scripts/fill_ground.py
+	python3 scripts/fill_ground.py --def $< --out $@
+
+# both modes at both corners, setup and hold of each, without and with the fill
 ECO_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_BUILD)/timing_$(mode)_$(corner).log))
+ECO_FILL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_BUILD)/timing_filled_$(mode)_$(corner).log))
 $(ECO_TIMING): $(ECO_BUILD)/timing_%.log: $(ECO_SPEF) $(STAMPS)/fill_timing.sha
 	REPORT_CORNER=$(lastword $(subst _, ,$*)) REPORT_ODB=$(ECO_RESULTS)/6_final.odb \
 	  REPORT_SPEF=$(ECO_RESULTS)/6_final_$(lastword $(subst _, ,$*)).spef \
 	  REPORT_SDC=constraints/tcr_$(firstword $(subst _, ,$*)).sdc SRAM_MASTER=$(SRAM_MASTER) \
 	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) flow/timing_report.tcl > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
 	mv $@.tmp $@
+$(ECO_FILL_TIMING): $(ECO_BUILD)/timing_filled_%.log: $(ECO_RESULTS)/6_filled_slow.spef $(STAMPS)/fill_timing.sha
+	REPORT_CORNER=$(lastword $(subst _, ,$*)) REPORT_ODB=$(ECO_RESULTS)/6_final.odb \
+	  REPORT_SPEF=$(ECO_RESULTS)/6_filled_$(lastword $(subst _, ,$*)).spef \
+	  REPORT_SDC=constraints/tcr_$(firstword $(subst _, ,$*)).sdc SRAM_MASTER=$(SRAM_MASTER) \
+	  $(PNR_EXE) -exit -no_init -threads $(ECO_THREADS) flow/timing_report.tcl > $@.tmp 2>&1 || (tail -5 $@.tmp; exit 1)
+	mv $@.tmp $@
 
-eco-timing: $(ECO_TIMING)
-	@for log in $^; do printf "%-36s %s\n" $$log "$$(grep -h '^worst slack' $$log | tr '\n' ' ')"; done
+# hand-off views of the ECO's layout and their checks, as the release's
+ECO_HANDOFF := $(ECO_BUILD)/handoff
+eco-handoff: $(ECO_RESULTS)/6_final.gds $(ECO_SPEF_SLOW) $(ECO_SPEF_SLOW:_slow.spef=_fast.spef)
+	$(call handoff_views,$(ECO_RESULTS),$(ECO_HANDOFF))
+
+eco-check-handoff: $(ECO_BUILD)/timing_filled_func_slow.log $(ECO_BUILD)/timing_filled_func_fast.log
+	$(call check_handoff_views,$(ECO_RESULTS),$(ECO_HANDOFF),$(ECO_BUILD),$(ECO_BUILD)/handoff_check)
+
+eco-timing: $(ECO_TIMING) $(ECO_FILL_TIMING)
+	@for log in $^; do printf "%-44s %s\n" $$log "$$(grep -h '^worst slack' $$log | tr '\n' ' ')"; done
 
 # every released flop keeps its chain and its place in it
 ECO_CHAIN_CHECK = python3 scripts/eco_chains.py --model $(CELL_MODELS)/sg13g2_stdcell.v
