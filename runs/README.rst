@@ -205,9 +205,23 @@ the row names a sign-off run.
      - not run
      - 1.602 and 1.201 of SRAM
 
-``signoff.csv`` holds the figures of the sign-off run fill, which
-``signoff run --record`` wrote. The record check of a later run compares its
-figures with them.
+   * - `ECO status_reset with a repair held to the touched nets <eco-3.rst>`_,
+       runs eco-7 and eco-8, commit 7d61f3e
+     - ECO layout, sign-off under ``--only`` without the DRC deck: eco-7
+       (one repair round) fails electrical on one repair buffer; eco-8
+       passes electrical, frozen, equivalence, timing, routing and the size
+       goals
+     - +0.504 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 0 (router)
+     - not run
+     - 1.602 and 1.201 of SRAM
+
+``signoff.csv`` holds the figures of the sign-off run fill (rows ``tcr``)
+and of the ECO's runs eco-7 and eco-8 (rows ``tcr-eco``; eco-8 renewed the
+slack and wire length), which ``signoff run --record`` wrote. The record
+check of a later run compares its figures with them.
 
 The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
