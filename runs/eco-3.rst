@@ -35,7 +35,7 @@ routed and extracted before the next:
 .. code-block:: text
 
    eco cones: 281 endpoints differ on 280 registers and 0 outputs; 0 registers added, 0 removed, 4 renamed, 0 swapped; 606 cells to copy
-   eco netlist: 1869 nets touched, 652 cells swept
+   eco netlist: 1882 nets touched, 638 cells swept
    eco repair: before repair, worst setup slack 0.660 ns, worst hold slack 0.101 ns
    eco repair: 1445 nets open to the repair, 129346 nets and 130008 cells held
    eco repair: round 1, 19 cells added

@@ -11,7 +11,7 @@ gds = "build/flow/orfs/results/ihp-sg13g2/tcr/eco/6_final.gds"
 # size of the change, from the patch status_reset (build/eco/patch.json and the netlist step's log) before the layout
 # The synchronizer of rst_n loses its reset of 1, so its flops store the true value as in the patched synthesis, and
 # the cones of the 280 registers that read it are copied in: 606 cells, 4 of them the renamed flops and one a tie
-# cell. 654 released gates were swept and the 4 flops' old names removed when these maxima were set; 652 are swept
+# cell. 654 released gates were swept and the 4 flops' old names removed when these maxima were set; 638 are swept
 # since copied loads take the fanout branches with room. Each maximum keeps about 5% over the patch for a diode or a
 # repair buffer.
 [[goal]]
