@@ -116,3 +116,9 @@ Run ``ci-5`` on commit 27bebb0, whose ECO repair also mends electrical
 misses, passed all 27 steps in 1,606 s (26.8 minutes) with the machine
 otherwise idle. Its ECO layout step took 498 s and the ECO's equivalence
 217 s, and these two end the run.
+
+Run ``ci-6`` on commit e121881, whose ECO spreads copied loads over fanout
+branches and repairs only the nets that it touched, passed all 27 steps in
+about 1,330 s (22 minutes) while the sign-off run ``release-4`` shared the
+machine in its DRC deck. Its ECO layout step took 343 s and the ECO's
+equivalence 142 s.
