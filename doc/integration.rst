@@ -12,6 +12,15 @@ empty build folder. Its sign-off figures equal those of release 1.0, run
 ``release-1``, whose layout had no fill (runs of this repository, Release
 1.1 and Release 1.0).
 
+Release 1.2 is signed off by run ``release-4``. It is release 1.1's layout
+with the functional ECO status_reset, which changes only the register
+port's logic in ``u_regs``: outline, pins, supplies, grid, clock trees and
+every released cell's place stay as they are, so the abstract and the
+constraints' names are unchanged. Its hand-off views are written the same
+way from the ECO's layout (``make eco-handoff``, ``build/eco/handoff``) and
+read back by ``make eco-check-handoff``; the tables below give release
+1.1's figures, and Release 1.2's views gives those that the ECO moved.
+
 Hand-off views
 --------------
 
@@ -124,6 +133,51 @@ budget in the models.
      - 0.353 ns
      - 0.347 ns
      - 0.349 ns
+
+Release 1.2's views
+~~~~~~~~~~~~~~~~~~~
+
+The ECO's copied cells keep the sizes of the patched synthesis and drive
+longer wires than the released cells that the repairs had sized, so the
+register port's input budget loses slack; the samples and chips move by
+3 ps or less. Run ``release-4``, ``make eco-check-handoff``, with the sign-off's
+slack without the fill from that run's ECO sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, ports
+     - Release 1.1, flow with fill
+     - Release 1.2, flow with fill
+     - Release 1.2, model with fill
+   * - setup, slow, samples
+     - 0.664 ns
+     - 0.661 ns
+     - 0.758 ns
+   * - setup, slow, chips
+     - 2.814 ns
+     - 2.817 ns
+     - 2.864 ns
+   * - setup, slow, register port
+     - 1.831 ns
+     - 1.420 ns
+     - 1.490 ns
+   * - hold, fast, samples
+     - 0.112 ns
+     - 0.114 ns
+     - 0.159 ns
+   * - hold, fast, chips
+     - 0.074 ns
+     - 0.073 ns
+     - 0.102 ns
+   * - hold, fast, register port
+     - 0.347 ns
+     - 0.398 ns
+     - 0.401 ns
+
+At sign-off, without the fill, the register port's worst input
+(``cfg_addr[4]``) keeps +1.594 ns against release 1.1's +2.038 ns (run
+``release-4``, both configurations). Every group still meets its budget.
 
 The differences between model and flow come from the model's arcs, which sum
 the tree and the data path at one slew, and from the reference of the chips'

@@ -218,6 +218,17 @@ the row names a sign-off run.
      - not run
      - 1.602 and 1.201 of SRAM
 
+   * - `Release 1.2 <release-4.rst>`_, run release-4, commit 7a38a94
+     - both configurations from a fresh clone: release 1.1 SIGNOFF PASS
+       (30 passed), ECO SIGNOFF PASS (31 passed, DRC and LVS among them),
+       19 of 19 parts of ``make signoff``
+     - +0.504 (sign-off, ECO)
+     - 0
+     - +0.090 (sign-off, ECO)
+     - 0 (router)
+     - 0 with the main and extra rules
+     - 1.602 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill (rows ``tcr``)
 and of the ECO's runs eco-7 and eco-8 (rows ``tcr-eco``; eco-8 renewed the
 slack and wire length), which ``signoff run --record`` wrote. The record
