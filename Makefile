@@ -235,8 +235,9 @@ test-check-handoff:
 	@echo "the hand-off checks fail on the bad views of $(HANDOFF_CASES) and pass the good ones, as they should"
 
 # the sign-off: the layout from this checkout, the sign-off command on it, the project's own checks of the targets
-# that the command does not measure, and the hand-off views of the same layout; then the ECO on that layout, its own
-# sign-off and its checks; every part runs
+# that the command does not measure, and the hand-off views of the same layout; every part runs
+# The ECO parts join them only while eco/ holds a patch. They build the ECO on this layout and judge it by its own
+# configuration, signoff/tcr_eco.toml, which each ECO brings with its patch.
 SIGNOFF_RUN ?= release
 SIGNOFF_ARGS ?=
 SIGNOFF_PARTS := signoff-run check-correlation check-floorplan check-route check-reports equivalence-routed scan-sim-routed \
@@ -258,9 +259,10 @@ define run_parts
 endef
 
 signoff: $(RESULTS)/6_final.gds
-	$(call run_parts,$(SIGNOFF_PARTS) $(SIGNOFF_ECO_PARTS))
+	$(call run_parts,$(SIGNOFF_PARTS) $(if $(ECO_PATCHES),$(SIGNOFF_ECO_PARTS)))
 
 signoff-eco: $(RESULTS)/6_final.gds
+	@test -n "$(ECO_PATCHES)" || (echo "FAIL  eco/ holds no patch, so there is no ECO to sign off"; exit 1)
 	$(call run_parts,$(SIGNOFF_ECO_PARTS))
 
 signoff-run-eco:

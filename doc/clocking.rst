@@ -211,7 +211,9 @@ the end of every configuration reset, since the core clears it when it sees
 that reset. ``cfg_reset_seen`` reads 1 at the first two transfers by its reset
 value, so that ``CFG_RESET_SEEN`` does not read 0 while a core that runs first
 has yet to set it. Release 1.1 and earlier reset the synchronizers of ``rst_n``
-and ``need_load`` to 1 and 0, core running and no load pending.
+and ``need_load`` to 1 and 0, core running and no load pending, and the
+Interface reference gives the outcome in those releases under Overlapping
+resets.
 
 The constraints must bound the paths of both buses, and the paths into the
 synchronizers' first flip-flops, to one ``clk`` period, with no hold check.

@@ -519,11 +519,15 @@ Between these figures the outcome depends on the phase of the two clocks.
 
 Software that waits after a configuration reset until ``CORE_RESET`` and
 ``COMMIT_PENDING`` both read 0 therefore waits until the core runs on the set
-that it reloaded, in every order. Release 1.1 and earlier reset these two
-synchronizers to core running and no load pending, so that in those releases a
-``STATUS`` read that begins at edge 3 or 4 returns 0x8 whatever the state of
-the core, and a read of a core status register begun there with ``rst_n`` low
-at edge 3 is acknowledged at edge 5.
+that it reloaded, in every order.
+
+Release 1.1 and earlier reset these two synchronizers to core running and no
+load pending. In those releases a ``STATUS`` read that begins at edge 3 or 4
+returns 0x8 whatever the state of the core, a read of a core status register
+begun there with ``rst_n`` low at edge 3 is acknowledged at edge 5, and a
+commit begun at edge 4 with ``rst_n`` high at edge 1 is acknowledged at once,
+ahead of the reload. Release 1.2 took the two resets out by an ECO of release
+1.1's layout, and the RTL now carries the same change.
 
 The port answers as given under Requests that meet, from the first transfer
 on. A read of a core status register that begins at edge n returns 0x80000000

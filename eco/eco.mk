@@ -29,24 +29,26 @@ eco-bench: $(ECO_DIR)/design.json
 	$(ECO_BENCH) $(ECO_RUNS)
 
 # the copy must fail on a patch that needs fuzz and on one that no longer applies
+ECO_CASES := tests/cases/eco
 test-eco-sources:
 	mkdir -p $(TEST_OUT)/eco
-	! python3 scripts/eco_sources.py --trees rtl --patches tests/cases/eco/fuzz.patch --out $(TEST_OUT)/eco/fuzz \
+	! python3 scripts/eco_sources.py --trees rtl --patches $(ECO_CASES)/fuzz.patch --out $(TEST_OUT)/eco/fuzz \
 	  > $(TEST_OUT)/eco/fuzz.log 2>&1
-	grep -q "^FAIL  tests/cases/eco/fuzz.patch does not apply cleanly" $(TEST_OUT)/eco/fuzz.log
-	! python3 scripts/eco_sources.py --trees rtl --patches eco/status_reset.patch eco/status_reset.patch \
-	  --out $(TEST_OUT)/eco/twice > $(TEST_OUT)/eco/twice.log 2>&1
-	grep -q "^FAIL  eco/status_reset.patch does not apply cleanly" $(TEST_OUT)/eco/twice.log
+	grep -q "^FAIL  $(ECO_CASES)/fuzz.patch does not apply cleanly" $(TEST_OUT)/eco/fuzz.log
+	! python3 scripts/eco_sources.py --trees rtl --patches $(ECO_CASES)/release_1_1_regs.patch \
+	  $(ECO_CASES)/release_1_1_regs.patch --out $(TEST_OUT)/eco/twice > $(TEST_OUT)/eco/twice.log 2>&1
+	grep -q "^pass  $(ECO_CASES)/release_1_1_regs.patch" $(TEST_OUT)/eco/twice.log
+	grep -q "^FAIL  $(ECO_CASES)/release_1_1_regs.patch does not apply cleanly" $(TEST_OUT)/eco/twice.log
 	@echo "the ECO copy fails on a patch with fuzz and on one applied twice, as it should"
 
-# the ECO's bench must fail on the released RTL, at the first transfers after a configuration reset and at a commit
-# in the fourth edge after it
+# the bench run overlaps must fail on a copy with release 1.1's register port, at the first transfers after a
+# configuration reset and at a commit in the fourth edge after it
 ECO_UNPATCHED := $(abspath $(TEST_OUT)/eco/unpatched)
 ECO_UNPATCHED_LOG := $(ECO_UNPATCHED)/bench/verilator_test=overlaps.log
 test-eco-bench-unpatched:
 	mkdir -p $(TEST_OUT)/eco
-	python3 scripts/eco_sources.py --design design.json --trees $(ECO_TREES) --patches eco/status_reset_bench.patch \
-	  --out $(ECO_UNPATCHED) > $(TEST_OUT)/eco/unpatched_sources.log 2>&1
+	python3 scripts/eco_sources.py --design design.json --trees $(ECO_TREES) \
+	  --patches $(ECO_CASES)/release_1_1_regs.patch --out $(ECO_UNPATCHED) > $(TEST_OUT)/eco/unpatched_sources.log 2>&1
 	grep -q "tcr_sync #(.RESET_VALUE(1'b1)) u_core_running_sync" $(ECO_UNPATCHED)/rtl/tcr_regs.sv
 	! (cd $(ECO_UNPATCHED) && DESIGN_JSON=design.json BENCH_OUT=bench SIMULATE=$(CURDIR)/tools/simulate.sh \
 	  tests/run_bench.sh --verilator-only --no-case-check +test=overlaps) > $(TEST_OUT)/eco/unpatched.log 2>&1
@@ -55,6 +57,6 @@ test-eco-bench-unpatched:
 	grep -q "state read from edge 3 gives 0x80000000 at edge 5, expected 0x80000000 at once" "$(ECO_UNPATCHED_LOG)"
 	grep -q "commit from edge 4 acknowledged at edge 4, expected after the reload" "$(ECO_UNPATCHED_LOG)"
 	grep -q "^BENCH FAIL" "$(ECO_UNPATCHED_LOG)"
-	@echo "the ECO's overlap run fails on the released RTL, as it should"
+	@echo "the overlap run fails on release 1.1's register port, as it should"
 
 TEST_PARTS += test-eco-sources test-eco-bench-unpatched

@@ -82,6 +82,8 @@ FIRST_AT_FOUR = 1
 STATE_READ_FIRST = 2
 CORE_RAN = 4
 CORE_WAITED = 8
+COMMIT_FIRST = 16
+CONFIGURATION_ALONE = 32
 
 
 class Case:
@@ -1580,6 +1582,49 @@ def case_overlaps(registers):
             registers.read_back(case, "tl_t_nom", reset_values.tl_t_nom)
             number += 1
         case.notes.append(f"{label}: {len(outcomes) * len(passes)}")
+
+    # a commit of the reset values as the first transfer, at edge 3 and at edge 4, in each order
+    for label, core_ns, gap_ns, outcomes in orders:
+        for outcome, flags in itertools.product(outcomes, [COMMIT_FIRST, COMMIT_FIRST | FIRST_AT_FOUR]):
+            shift_ps = 1000 + (2371 * number) % 6000
+            values = (0x1E0000 + 0x1000 * number, 1000 + 37 * number)
+            registers.configure(case, tcr_model.Config(tl_t_nom=values[0], cl_f_init=values[1]),
+                                names=["tl_t_nom", "cl_f_init"])
+            registers.commit(case)
+            case.wait(case.time + 30)
+            registers.expect_status(case, st_t=values[0])
+            case.op(OP_OVERLAP, core_ns * 1000, gap_ns * 1000, shift_ps, flags | outcome)
+            case.time += (core_ns + abs(gap_ns) + 1400) * 1000 // 7843
+            registers.expect_flags(case, 0)
+            registers.expect_status(case, st_t=reset_values.tl_t_nom, st_freq=reset_values.cl_f_init)
+            number += 1
+        case.notes.append(f"{label}, commit first: {len(outcomes) * 2}")
+
+    # a configuration reset alone while the core runs, which keeps its set and needs no reload
+    alone_passes = passes + [COMMIT_FIRST, COMMIT_FIRST | FIRST_AT_FOUR]
+    for flags in alone_passes:
+        shift_ps = 1000 + (2371 * number) % 6000
+        values = (0x1E0000 + 0x1000 * number, 1000 + 37 * number)
+        registers.configure(case, tcr_model.Config(tl_t_nom=values[0], cl_f_init=values[1]),
+                            names=["tl_t_nom", "cl_f_init"])
+        registers.commit(case)
+        case.wait(case.time + 30)
+        registers.expect_status(case, st_t=values[0])
+        case.op(OP_OVERLAP, 0, 0, shift_ps, flags | CONFIGURATION_ALONE | CORE_RAN)
+        case.time += 1400 * 1000 // 7843
+        if flags & COMMIT_FIRST:
+            registers.expect_flags(case, 0)
+            registers.expect_status(case, st_t=reset_values.tl_t_nom, st_freq=reset_values.cl_f_init)
+        else:
+            registers.expect_flags(case, registers.CFG_RESET_SEEN)
+            registers.expect_status(case, st_t=values[0], st_freq=values[1])
+            registers.read_back(case, "tl_t_nom", reset_values.tl_t_nom)
+            registers.commit(case)
+            case.wait(case.time + 30)
+            registers.expect_flags(case, 0)
+            registers.expect_status(case, st_t=reset_values.tl_t_nom)
+        number += 1
+    case.notes.append(f"configuration reset alone: {len(alone_passes)}")
     return case
 
 

@@ -4,7 +4,7 @@ PYTHON ?= python3
 TEST_JOBS ?= 4
 TEST_PARALLEL ?= 1
 TEST_OUT := build/test
-TEST_PARTS := test-model test-tables test-runner test-units test-bench test-bench-overlaps test-latency test-latency-limits reset-sim test-reset-sim \
+TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-latency-limits reset-sim test-reset-sim \
   test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports test-check-handoff \
   test-check-correlation test-fill test-eco-chains
 TEST_RESULTS := $(TEST_OUT)/parts
@@ -49,16 +49,6 @@ test-bench:
 
 test-latency:
 	tests/run_latency.sh
-
-# the overlap run must fail when it expects the first transfers after a configuration reset to show the core in reset
-OVERLAPS_WRONG := $(TEST_OUT)/overlaps_wrong
-test-bench-overlaps:
-	mkdir -p $(OVERLAPS_WRONG)
-	! BENCH_OUT=$(OVERLAPS_WRONG) tests/run_bench.sh --verilator-only --no-case-check "+test=overlaps +release_status=3" \
-	  > $(OVERLAPS_WRONG).log 2>&1
-	grep -q "STATUS at edge 3 reads 0x00000008, expected 0x00000003" "$(OVERLAPS_WRONG)/verilator_test=overlaps,release_status=3.log"
-	grep -q "^BENCH FAIL" "$(OVERLAPS_WRONG)/verilator_test=overlaps,release_status=3.log"
-	@echo "the overlap run fails when it expects STATUS 0x3 at the first transfers, as it should"
 
 # the latency bench must fail when a loop takes more cycles than its limit, here one cycle below the figures
 test-latency-limits:
