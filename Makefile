@@ -362,3 +362,4 @@ include tests/reset_sim.mk
 include tests/scan_sim.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include flow/breakdown.mk
