@@ -78,10 +78,20 @@ PYTHON_EXE ?= python3
 density: $(RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/density_report.py --gds $< --jobs 4 --json $(BUILD)/density.json | tee $(BUILD)/density.log
 
+# setup and hold with the fill must not fall below zero in either mode at either corner, unless signoff/pending
+# lists the key
 timing-filled: $(FILL_TIMING) $(BUILD)/timing_slow.log $(BUILD)/timing_fast.log
 	@for log in $^; do \
 	  printf "%-44s %s\n" $$log "$$(grep -h '^worst slack' $$log | tr '\n' ' ')"; \
 	done
+	@failed=0; \
+	for log in $(FILL_TIMING); do \
+	  for check in setup hold; do \
+	    python3 scripts/check_slack.py --report $$log --check $$check \
+	      --key filled_$${check}_slack_$$(basename $$log .log | sed 's/^timing_filled_//') || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # final timing at each corner on those parasitics, one corner a session as at sign-off, with the window and clock
 # figures at the slow corner
@@ -362,4 +372,5 @@ include tests/reset_sim.mk
 include tests/scan_sim.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include flow/correlation.mk
 include flow/breakdown.mk

@@ -1,19 +1,19 @@
 #!/usr/bin/env python3
-"""Fail on negative setup slack in a flow report unless signoff/pending lists it."""
+"""Fail on negative setup or hold slack in a flow report unless signoff/pending lists it."""
 import argparse
 import re
 import sys
 
 
-def worst_slack(report):
+def worst_slack(report, delay):
     values = []
     with open(report) as handle:
         for line in handle:
-            match = re.match(r"\s*worst slack max\s+(\S+)", line)
+            match = re.match(rf"\s*worst slack {delay}\s+(\S+)", line)
             if match:
                 values.append(float(match.group(1)))
     if not values:
-        raise ValueError(f"{report}: no 'worst slack max' line")
+        raise ValueError(f"{report}: no 'worst slack {delay}' line")
     return values[-1]
 
 
@@ -32,9 +32,10 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--key", required=True)
+    parser.add_argument("--check", choices=["setup", "hold"], default="setup")
     args = parser.parse_args()
     try:
-        slack = worst_slack(args.report)
+        slack = worst_slack(args.report, {"setup": "max", "hold": "min"}[args.check])
         keys = pending_keys(args.pending)
     except (OSError, ValueError) as error:
         print(f"FAIL  {error}")

@@ -78,6 +78,10 @@ test-check-slack:
 	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
 	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack/empty.rpt \
 	  --pending tests/cases/slack/pending_empty --key placed_setup_slack
+	! $(PYTHON) scripts/check_slack.py --report tests/cases/slack/negative_hold.rpt --check hold \
+	  --pending tests/cases/slack/pending_empty --key filled_hold_slack_func_fast
+	$(PYTHON) scripts/check_slack.py --report tests/cases/slack/negative_hold.rpt --check setup \
+	  --pending tests/cases/slack/pending_empty --key filled_setup_slack_func_slow
 
 # the fill rules must refuse fill nearer the wires than the PDK allows or sizes off the layout grid, and the grounded
 # copy of a DEF a fill shape that it cannot read
