@@ -1,12 +1,12 @@
-# the last repair, on the routed layout with extracted parasitics
+# the last repair, on the routed layout with extracted parasitics: the sign-off reads long nets that detour
+# round congestion at up to half as much load again as the estimates of the earlier repairs
 source $::env(REPAIR_SETTINGS)
 
 # drivers are held to 260 fF here, under the Liberty's 300 fF, since the sign-off's slow corner reads the
 # extracted capacitance times 1.12
 set_max_capacitance 0.26 [current_design]
-# a share of 1.5% of the period keeps 118 ps and 15% more wire capacitance near the target in hand for the fill;
-# the first round gives slack beyond the margin back for area and power
-repair_routed_timing -rounds $::env(ROUTED_ROUNDS) -recover -fill_share 0.015 \
-  -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+# a share of 1.5% of the period keeps 118 ps and 15% more wire capacitance near the target in hand, since the
+# sign-off reads the nominal extraction times 1.12 at the slow corner and the chip's fill adds more
+repair_routed_timing -rounds 3 -fill_share 0.015 -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin $::env(ROUTED_SLEW_MARGIN) -cap_margin $::env(ROUTED_CAP_MARGIN)]
