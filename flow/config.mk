@@ -82,14 +82,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC = $(project_dir)/constraints/tcr_func.sdc
 export PRE_CTS_TCL = $(flow_dir)/cts_pre.tcl
 export POST_CTS_TCL = $(flow_dir)/cts_post.tcl
-export HOLD_SLACK_MARGIN = 0.1
-# setup margin of every repair after the tree, for the sign-off's own extraction
+# Margins of the repairs before routing. Margins from the spread of the placement estimate against the sign-off
+# (run correlation-2) and the fill's cost, 0.34 ns of setup, 0.06 ns of hold and 22% of slew and capacitance, left
+# the worst paths 0.35 to 0.6 ns below zero with the fill in runs recovery-1 to recovery-4, since the routed repair
+# could not close what they left on long nets, and a routed repair at release 1.1's aim then met over 1,000 pins
+# over its limits and did not converge (run recovery-5). So the repairs keep release 1.1's margins: 0.5 ns of setup
+# after the tree, for the sign-off's slower long nets (runs, Extraction correlation and fill margin), 0.1 ns of
+# hold, which the SRAMs' inputs need, 30% of slew and 40% of capacitance, and long nets buffered every 400 um, with
+# which the fill cost 0.25 ns (run release-3) against up to 0.58 ns without (run recovery-1).
 export SETUP_SLACK_MARGIN = 0.5
-# slew and capacitance margins of every repair, since routed wires load the drivers more than the estimates
+export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 40
-# long nets are buffered every 400 um, since routing detours put up to half as much again on the estimate of a
-# long net and left weak drivers over their limits at sign-off
 export MAX_WIRE_LENGTH = 400
 export SRAM_CLOCK_ADVANCE = 0.3
 
@@ -97,8 +101,13 @@ export SRAM_CLOCK_ADVANCE = 0.3
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
-# repair on the routed layout, with extracted parasitics and a setup margin for the sign-off's larger
-# capacitance at the slow corner, then the last router violations by ECO
+# repair on the routed layout, then the last router violations by ECO
+# The router's extraction reads the sign-off's rules at their nominal values. With its capacitance scaled to the
+# sign-off's slow corner and 0.36 ns of margin, the repair left the worst paths 0.42 to 0.57 ns below its own
+# reading at sign-off and 0.79 to 0.83 ns below it with the fill (runs recovery-1, recovery-3 and recovery-4), so
+# it keeps release 1.1's aim, which gave +0.507 ns at sign-off and +0.257 ns with the fill (run release-3): 0.6 ns
+# past zero, 1.5% of the period and 15% more wire capacitance near the target, 30% of slew and 40% of capacitance
+# in hand, drivers held to 260 fF, and 0.1 ns of hold (runs, Extraction correlation and fill margin).
 export POST_DETAIL_ROUTE_TCL = $(flow_dir)/detail_route_post.tcl
 export ROUTED_REPAIR = $(project_dir)/tools/routed_repair.tcl
 export ROUTED_SETUP_MARGIN = 0.6

@@ -229,6 +229,36 @@ the row names a sign-off run.
      - 0 with the main and extra rules
      - 1.602 and 1.201 of SRAM
 
+   * - `Power and repair cells of release 1.1 <power-1.rst>`_, sign-off run
+       release-4, commit 8f46fe9
+     - power by group and unit, cells and area that each step adds
+     - +0.507 (sign-off)
+     - 0
+     - +0.088 (sign-off)
+     - 0 (router)
+     - not run
+     - 1.895 and 1.201 of SRAM
+
+   * - `Repair margins from the sign-off's extraction <correlation-2.rst>`_,
+       run correlation-2 on release 1.1's layout
+     - spread of the repairs' parasitics against the sign-off's
+     - +0.506 (flow)
+     - 0
+     - +0.069 (flow, fast)
+     - n/a
+     - not run
+     - 1.895 and 1.201 of SRAM
+
+   * - `Power and area recovery <recovery-1.rst>`_, runs recovery-1 to
+       recovery-4, RTL of commit c24b162
+     - GDS, sign-off power and size checks
+     - -0.021 to -0.143 (flow)
+     - not recorded
+     - +0.003 to +0.050 (flow, fast)
+     - 0 (router)
+     - not run
+     - 1.851 to 1.898 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill (rows ``tcr``)
 and of the ECO's runs eco-7 and eco-8 (rows ``tcr-eco``; eco-8 renewed the
 slack and wire length), which ``signoff run --record`` wrote. The record

@@ -197,3 +197,12 @@ reason = "at LANES = 2 the lag never exceeds 38: it starts at -3, a cycle that s
 # the kit's extra rules as well, which a release of over 10,000 cells leaves out, at over an hour more
 [decks]
 extra_rules = true
+
+# release 1.3: 5% less power and 3% less standard-cell area than release 1.1 (120.82 mW, 1,894,524 um2, run release-3)
+[[goal]]
+figure = "power_mw"
+max = 114.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1837700
