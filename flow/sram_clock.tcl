@@ -98,7 +98,10 @@ estimate_parasitics -placement
 
 # a tap one level up is up to 0.2 ns earlier than asked, so buffers go in front of the sram's own buffer, one a
 # round, until the advance is within a trim step of the target
-set trim 0.06
+# The advance grew by up to 0.071 ns from this estimate to the routed layout (run release-5, where an sram left
+# 0.049 ns over the target here ended 0.020 ns over the 0.4 ns that make check-reports allows), so the step is
+# 0.02 ns.
+set trim 0.02
 set firsts [dict create]
 foreach entry $::sram_clock_report {
   set name [lindex $entry 0]
