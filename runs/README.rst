@@ -259,6 +259,17 @@ the row names a sign-off run.
      - not run
      - 1.851 to 1.898 and 1.201 of SRAM
 
+   * - `Release 1.3 candidate <release-5.rst>`_, run release-5, commit
+       9eef00d
+     - GDS, sign-off stopped after 23 minutes; SRAM clock advance and setup
+       with the fill out of bounds
+     - +0.075 (sign-off), -0.218 with fill (flow)
+     - 0
+     - +0.082 (sign-off)
+     - 0 (router)
+     - not run
+     - 1.914 and 1.201 of SRAM
+
 ``signoff.csv`` holds the figures of the sign-off run fill (rows ``tcr``)
 and of the ECO's runs eco-7 and eco-8 (rows ``tcr-eco``; eco-8 renewed the
 slack and wire length), which ``signoff run --record`` wrote. The record
@@ -268,4 +279,5 @@ The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
 u_lane1 green, u_timing cyan, u_carrier magenta, u_buffer blue, u_regs orange.
 ``routed.png`` is drawn the same way from the final DEF, with filler in light
-grey.
+grey, from the layout of release 1.3's candidate run release-5;
+``routed-1.1.png`` is release 1.1's.
