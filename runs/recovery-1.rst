@@ -79,6 +79,25 @@ Runs
      - not run
      - +0.512, +0.280 with fill
      - +0.089, +0.088 with fill
+   * - ``recovery-8``
+     - release 1.1's flow, the SRAM clock trimmed to 0.02 ns before routing
+     - not counted
+     - not run
+     - -0.048 with fill
+     - +0.056 with fill
+   * - ``recovery-9``
+     - the same, the routed repair in five rounds
+     - 1,907,176
+     - not run
+     - +0.243, +0.200 with fill
+     - +0.056, +0.056 with fill
+   * - ``recovery-10``
+     - as run ``recovery-8``, with 3% of the period and 30% more wire
+       capacitance kept for the fill in the routed repair
+     - not counted
+     - not run
+     - -0.135 with fill
+     - +0.094 with fill
 
 The cell area of run ``recovery-2`` is the router's design area less the
 SRAMs, since its stage databases were overwritten before the census.
@@ -154,6 +173,17 @@ status fix came to 1,913,753 um2, 1.0% over release 1.1 on the same flow
 the result by about 1%. Against that layout, runs ``recovery-2`` and
 ``recovery-1`` were 3.3% and 2.0% smaller and missed setup, and run
 ``recovery-6`` was 0.5% smaller and missed setup with the fill by 1 ps.
+
+Release 1.1's flow on the new RTL (run ``release-5``) left one SRAM's clock
+0.420 ns ahead of its read registers and setup with the fill at -0.218 ns
+(runs, Release 1.3 candidate). The SRAM clock trim then left each SRAM
+within 0.02 ns of its advance before routing, which put all eight at 0.288
+to 0.318 ns on the routed layout (run ``recovery-8``), but the routed repair
+ended its three rounds at +0.132 ns in its own reading and setup with the
+fill at -0.048 ns. With five rounds it ended at +0.362 ns, and setup with the
+fill at +0.200 ns (run ``recovery-9``), which release 1.3 takes. Keeping
+twice the fill's share in hand for three rounds instead left setup with the
+fill at -0.135 ns (run ``recovery-10``).
 
 Other trials
 ------------
