@@ -270,6 +270,16 @@ the row names a sign-off run.
      - not run
      - 1.914 and 1.201 of SRAM
 
+   * - `CI of release 1.3 <ci-4.rst>`_, runs ci-7 and ci-8
+     - ``.ci/run`` in fresh clones: 19 of 20 on commit 9eef00d, 20 of 20 in
+       24.3 minutes on commit c6fee96
+     - see the release runs
+     - 0
+     - see the release runs
+     - 0 (router)
+     - not run
+     - 1.907 and 1.201 of SRAM (c6fee96)
+
 ``signoff.csv`` holds the figures of the sign-off run fill (rows ``tcr``)
 and of the ECO's runs eco-7 and eco-8 (rows ``tcr-eco``; eco-8 renewed the
 slack and wire length), which ``signoff run --record`` wrote. The record
