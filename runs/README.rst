@@ -289,5 +289,5 @@ The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
 u_lane1 green, u_timing cyan, u_carrier magenta, u_buffer blue, u_regs orange.
 ``routed.png`` is drawn the same way from the final DEF, with filler in light
-grey, from the layout of release 1.3's candidate run release-5;
+grey, from the layout of release 1.3 (run release-6);
 ``routed-1.1.png`` is release 1.1's.
