@@ -280,10 +280,21 @@ the row names a sign-off run.
      - not run
      - 1.907 and 1.201 of SRAM (c6fee96)
 
-``signoff.csv`` holds the figures of the sign-off run fill (rows ``tcr``)
-and of the ECO's runs eco-7 and eco-8 (rows ``tcr-eco``; eco-8 renewed the
-slack and wire length), which ``signoff run --record`` wrote. The record
-check of a later run compares its figures with them.
+   * - `Release 1.3 <release-6.rst>`_, run release-6, commit 8fb4ade
+     - GDS, sign-off SIGNOFF OPEN (28 passed, the goals open), 12 of 12
+       parts of ``make signoff``
+     - +0.244 (sign-off), +0.200 with fill (flow)
+     - 0
+     - +0.056 (sign-off)
+     - 0 (router)
+     - 0 with the main and extra rules
+     - 1.907 and 1.201 of SRAM
+
+``signoff.csv`` holds the figures of release 1.3's sign-off run release-6
+(rows ``tcr``), which ``signoff run --record`` wrote in place of those of run
+fill, and the rows ``tcr-eco`` of release 1.2's ECO runs eco-7 and eco-8,
+whose configuration stays at commit 7a38a94. The record check of a later run
+compares its figures with the rows of its own name.
 
 The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
