@@ -12,14 +12,16 @@ empty build folder. Its sign-off figures equal those of release 1.0, run
 ``release-1``, whose layout had no fill (runs of this repository, Release
 1.1 and Release 1.0).
 
-Release 1.2 is signed off by run ``release-4``. It is release 1.1's layout
-with the functional ECO status_reset, which changes only the register
-port's logic in ``u_regs``: outline, pins, supplies, grid, clock trees and
-every released cell's place stay as they are, so the abstract and the
-constraints' names are unchanged. Its hand-off views are written the same
-way from the ECO's layout (``make eco-handoff``, ``build/eco/handoff``) and
-read back by ``make eco-check-handoff``; the tables below give release
-1.1's figures, and Release 1.2's views gives those that the ECO moved.
+Release 1.3 is signed off by run ``release-6``. It is a fresh layout of the
+RTL with the status fix on release 1.1's outline, pins, supplies and grid,
+so the abstract and the constraints' names are unchanged, but every cell's
+place and the clock trees are new, and its views must replace those of
+release 1.1 and 1.2 together. The tables below give release 1.1's figures;
+release 1.3's port figures and models are those of runs, Release 1.3 (models
+within 0.073 ns of the flow's port slack with the fill, setup +0.244 ns and
+hold +0.056 ns at sign-off). Release 1.2 was release 1.1's layout with the
+functional ECO status_reset, and Release 1.2's views gives what that ECO
+moved.
 
 Hand-off views
 --------------
