@@ -30,7 +30,9 @@ Samples
 The samples are on ``clk`` with an input budget of 3.1 ns (they arrive at most
 3.1 ns after the clock edge, and hold to the next edge). There is no ready:
 ``smp_valid`` may be high in any cycle, and the input must carry at least 2.0
-samples per chip on average. While ``rst_n`` is low, and until its
+samples per chip on average. At LANES = 1 the input must also carry at most one
+chip per cycle on average, so at 2.0 samples per chip ``smp_valid`` is high in
+at most half the cycles. While ``rst_n`` is low, and until its
 synchronized release, no sample is accepted. The first sample accepted after a
 core reset is the one of the first cycle whose ``smp_valid`` the input register
 captures after the release.
@@ -63,7 +65,10 @@ Chips
 The chips are on ``clk`` with an output budget of 3.5 ns. Slot 0 carries the
 earlier chip. ``chp_valid`` is 11 while a pair is shown and 00 otherwise; the
 despreader takes every pair that is shown, since there is no ready. Both
-valids are low while ``rst_n`` is low and while BIST runs.
+valids are low while ``rst_n`` is low and while BIST runs. At LANES = 1 the
+port has slot 0 alone (``chp_valid`` and ``chp_pilot`` of one bit, ``chp_i``
+and ``chp_q`` of 16 bits), and shows at most one chip per cycle, in ring
+order.
 
 Frame strobe
 ------------
@@ -111,16 +116,19 @@ SRAM BIST port
 
 The BIST port is on ``clk``, with an input and output budget of 3.9 ns. When
 ``bist_en`` rises, everything in the buffer that has not been shown is
-discarded, the chip valids are low from the second cycle with ``bist_en``
-high, and the carrier returns to acquisition. Each SRAM wrapper then keeps the
+discarded, the chip valids are low from the third cycle with ``bist_en``
+high, and the carrier returns to acquisition. A ``bist_en`` that is high when
+the core leaves reset counts as rising in the core's first cycle. Each SRAM wrapper then keeps the
 macro's access rule (no access in the cycle before and after A_BIST_EN
 changes), so the first access may be made in the fourth cycle with ``bist_en``
 high, not earlier; an earlier access is dropped. A read strobe in cycle c gives
-its data on ``bist_rdata`` from cycle c + 4, held until the next read. The
-read comes back through the functional bank multiplexer. When ``bist_en``
-falls, the wrappers switch back in the same way and the buffer restarts with
-an empty ring three cycles later; chips that reach it during BIST are dropped,
-and the position index keeps counting them.
+its data on ``bist_rdata`` from cycle c + 4, held until the next read strobe,
+also after ``bist_en`` falls. The read comes back through the functional bank
+multiplexer. When ``bist_en`` falls, the wrappers switch back in the same way.
+The buffer restarts with an empty ring in the fifth cycle with ``bist_en``
+low, with the first chip that enters K1 after the first cycle with ``bist_en``
+low. The chips before it are dropped, and the position index keeps counting
+them.
 
 Scan
 ----
@@ -371,13 +379,13 @@ before any range limit. ``RO`` registers ignore writes.
    * - 0x25
      - ``ST_T``
      - [21:0]
-     - 0
+     - 0x200000
      - RO
      - ``st_t``
    * - 0x26
      - ``ST_LAG``
      - [7:0]
-     - 0
+     - 0xFD
      - RO
      - ``st_lag``
    * - 0x27
@@ -439,8 +447,8 @@ STATUS
    * - 1
      - ``COMMIT_PENDING``
      - RO
-     - a committed set has not yet taken effect in the core, or the core has
-       not yet loaded the committed set since its reset
+     - a commit or the reload after a core reset has not yet ended its
+       transfer to the core, or its set waits for the frame strobe
    * - 2
      - ``CLAMPED``
      - W1C
@@ -452,8 +460,11 @@ STATUS
      - the core has seen a configuration reset since a set last took effect
 
 After a configuration reset alone ``STATUS`` reads 0x8, and after both resets
-it reads 0x0 once the core has loaded its set. The flags are read through
-synchronizers, so each follows its cause within three ``cfg_clk`` cycles.
+it reads 0x0 once the core has loaded its set. ``CORE_RESET`` and
+``CFG_RESET_SEEN`` are read through synchronizers, so each follows its cause
+within three ``cfg_clk`` cycles. ``COMMIT_PENDING`` falls at most seven
+``cfg_clk`` cycles after the set takes effect, with both clocks at their
+nominal periods.
 
 Overlapping resets
 ~~~~~~~~~~~~~~~~~~

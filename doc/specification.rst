@@ -520,6 +520,9 @@ the strobe is referred to the output:
   as the first position of a pilot block (pc = 0). ``FRM_DELAY`` is the
   detector's own latency in cycles, ``FRM_OFFSET`` the distance in positions
   from the reference chip to the frame's first pilot block.
+- F takes ``FRM_DELAY`` of the active configuration in cycle t + 1 and
+  ``FRM_OFFSET`` of cycle t + 2, so a strobe that applies a waiting set uses
+  the old ``FRM_DELAY`` and the new ``FRM_OFFSET``.
 
 The decision is made with the first chip that enters K1 in cycle t + 20 or
 later, and applies to its index m. Its expected counter value is
@@ -536,6 +539,9 @@ between.
   ``st_offgrid`` counts it, a segment in progress is closed before m, the
   counter restarts with pc(m) = E, Lp and N are taken again, and the state
   becomes synchronizing.
+
+A restart starts the counter at E even where E is not below the new period;
+the counter then returns to 0 at the next position.
 
 A strobe that arrives while an earlier one is being decided, from cycle t + 1
 until the decision is made, is ignored, and so is a strobe during the core
@@ -646,10 +652,15 @@ BIST drives the macros' own BIST inputs through registers and reads back
 through the functional bank multiplexer. It runs only with the buffer halted
 and both chip valids forced low. While it runs the carrier returns to
 acquisition, stops its pilot counter and drops a pending strobe decision, and
-the chips that reach the buffer are dropped. These are the chips at the
-buffer's input from the cycle in which ``bist_en`` rises to the second cycle
-after it falls. The position index, F, w and the phase keep running. The header detector must give no strobe within
-``FRM_DELAY`` cycles after BIST ends, since the chip it would name was dropped. Each ``tcr_sram`` wrapper holds the sequencer
+the chips that reach the buffer are dropped. The position index, F, w and
+the phase keep running. For the carrier BIST runs from the second cycle with
+``bist_en`` high to the third cycle with ``bist_en`` low: a block whose last
+position enters K1 in the first cycle still updates F and w, and a strobe in
+the first cycle still pulses ``frm_seen``, while its decision is dropped. The
+buffer restarts with an empty ring in the fifth cycle with ``bist_en`` low
+(interface reference, SRAM BIST port). The header detector must give no strobe
+in a cycle t for which cycle t - ``FRM_DELAY`` comes before that fifth cycle,
+since the chip it would name was dropped. Each ``tcr_sram`` wrapper holds the sequencer
 that keeps the datasheet's rule of no access in the cycle before and after
 A_BIST_EN changes. On leaving BIST, the ring pointers, the packer and the
 acquisition state are reset. The port timing is in the interface reference.
