@@ -82,7 +82,9 @@
       "+test=intervals",
       "+test=limits",
       "+test=skipped",
-      "+test=overlaps"
+      "+test=overlaps",
+      "+test=backlog",
+      "+test=reentry"
     ]
   },
   "spec": "doc/specification.rst",

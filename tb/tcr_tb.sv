@@ -7,7 +7,7 @@ module tcr_tb;
   localparam int MAX_EXPECTED = 32768;
   localparam int MAX_PROGRAM = 2048;
   localparam int MAX_TABLE = 512;
-  localparam int MAX_ARMS = 16;
+  localparam int MAX_ARMS = 128;
   localparam int REPORT_LIMIT = 32;
 
   // program operations, as written by tests/gen_cases.py
@@ -29,6 +29,7 @@ module tcr_tb;
   localparam int OP_WATCHDOG = 16;
   localparam int OP_RELEASE = 17;
   localparam int OP_OVERLAP = 18;
+  localparam int OP_REFERENCE = 19;
 
   // expected chip kinds and stream flags
   localparam logic [3:0] EXACT = 4'd0;
@@ -44,8 +45,10 @@ module tcr_tb;
   localparam int SCAN_ENTRY = 16;
   localparam int HOLD_CORE = 32;
   localparam int AFTER_RESET = 1;
+  localparam int LATE_START = 2;
   localparam int ACK_LIMIT = 64;
   localparam int ARM_RELATIVE = 32'h10000;
+  localparam int ARM_LATE = 32'h20000;
 
   // register addresses that the port answers by a handshake
   localparam logic [7:0] COMMIT_ADDRESS = 8'h10;
@@ -190,10 +193,18 @@ module tcr_tb;
   int arm_delay [MAX_ARMS];
   int arm_echo [MAX_ARMS];
   bit arm_relative [MAX_ARMS];
+  bit arm_late [MAX_ARMS];
   longint unsigned detector_strobe = '1;
   longint unsigned detector_echo = '1;
   int strobe_count = 0;
   longint unsigned strobe_times [MAX_ARMS];
+
+  // reference chip: a late stream and late strobe ranges move by as many
+  // cycles as it is shown after its earliest modelled cycle
+  int reference_chip = -1;
+  longint unsigned reference_low = 0;
+  longint unsigned reference_high = 0;
+  longint unsigned reference_seen = '1;
 
   // throughput window
   int window_record = -1;
@@ -222,6 +233,14 @@ module tcr_tb;
 
   function automatic string record_text(logic [63:0] record);
     return $sformatf("chip %0d %s", chip_index(record), chip_text(record[56], record[31:16], record[15:0]));
+  endfunction
+
+  function automatic longint unsigned lateness(string waiting);
+    if (reference_seen == '1) begin
+      fail($sformatf("the %s waits for reference chip %0d, which has not been shown", waiting, reference_chip));
+      return 0;
+    end
+    return reference_seen > reference_low ? reference_seen - reference_low : 0;
   endfunction
 
   function automatic int table_lookup(longint unsigned time_value);
@@ -298,6 +317,7 @@ module tcr_tb;
   task automatic check_pair();
     int found;
     int shown;
+    longint unsigned late;
     if (resync_pending) begin
       found = resync_search(chp_pilot, chp_i, chp_q);
       resync_pending = 1'b0;
@@ -315,12 +335,28 @@ module tcr_tb;
     shown = take_chip(chp_pilot[0], chp_i[15:0], chp_q[15:0]);
     void'(take_chip(chp_pilot[1], chp_i[31:16], chp_q[31:16]));
 
+    if (reference_chip >= 0 && shown == reference_chip) begin
+      reference_seen = now;
+      reference_chip = -1;
+      if (now < reference_low || now > reference_high)
+        fail($sformatf("reference chip %0d shown in cycle %0d, outside the modelled cycles %0d to %0d", shown, now,
+                       reference_low, reference_high));
+      else
+        $display("cycle %0d: reference chip %0d shown, %0d cycles after its earliest cycle", now, shown,
+                 now - reference_low);
+    end
+
     // header detector
     if (arm_next < arm_count && shown == arm_chip[arm_next]) begin
       // a range relative to the stream's first cycle, for a stream that starts after a reset
       if (arm_relative[arm_next]) begin
         arm_low[arm_next] += stream_start;
         arm_high[arm_next] += stream_start;
+      end
+      if (arm_late[arm_next]) begin
+        late = lateness("strobe");
+        arm_low[arm_next] += late;
+        arm_high[arm_next] += late;
       end
       detector_strobe = now + longint'(arm_delay[arm_next]);
       detector_echo = arm_echo[arm_next] > 0 ? detector_strobe + longint'(arm_echo[arm_next]) : '1;
@@ -799,6 +835,7 @@ module tcr_tb;
   localparam int BIST_WRITE = 1;
   localparam int BIST_READ = 2;
   localparam int BIST_LEAVE = 3;
+  localparam int BIST_WRITE_READ = 4;
   localparam int BIST_READ_LIMIT = 10;
   localparam int BIST_SETTLE = 3;
 
@@ -818,17 +855,23 @@ module tcr_tb;
         bist_en = 1'b1;
         bist_quiet_from = now + BIST_SETTLE;
       end
-      BIST_WRITE, BIST_READ: begin
+      BIST_WRITE, BIST_READ, BIST_WRITE_READ: begin
         @(negedge clk);
         bist_bank = address[11:9];
         bist_addr = address[8:0];
         bist_wdata = bist_pattern(seed);
-        bist_wen = action == BIST_WRITE;
+        bist_wen = action != BIST_READ;
         bist_ren = action == BIST_READ;
+        // the same row read back in the next cycle
+        if (action == BIST_WRITE_READ) begin
+          @(negedge clk);
+          bist_wen = 1'b0;
+          bist_ren = 1'b1;
+        end
         @(negedge clk);
         bist_wen = 1'b0;
         bist_ren = 1'b0;
-        if (action == BIST_READ) begin
+        if (action != BIST_WRITE) begin
           waited = 0;
           while (bist_rdata !== bist_pattern(seed) && waited < BIST_READ_LIMIT) begin
             @(negedge clk);
@@ -889,8 +932,14 @@ module tcr_tb;
             staged_count = int'(c);
             stream_staged = 1'b1;
           end else begin
-            wait_until(longint'(a) - 1, step);
-            stream_start = longint'(a);
+            longint unsigned late;
+            late = 0;
+            if ((d & LATE_START) != 0) begin
+              wait_until(longint'(a) - 1, step);
+              late = lateness("stream");
+            end
+            wait_until(longint'(a) + late - 1, step);
+            stream_start = longint'(a) + late;
             stream_first = int'(b);
             stream_count = int'(c);
           end
@@ -944,6 +993,7 @@ module tcr_tb;
             arm_low[arm_count] = longint'(b);
             arm_high[arm_count] = longint'(c);
             arm_relative[arm_count] = (d & ARM_RELATIVE) != 0;
+            arm_late[arm_count] = (d & ARM_LATE) != 0;
             arm_delay[arm_count] = int'(d[7:0]);
             arm_echo[arm_count] = int'(d[15:8]);
             arm_count++;
@@ -955,6 +1005,12 @@ module tcr_tb;
             table_chip[table_count] = int'(b);
             table_count++;
           end
+        end
+        OP_REFERENCE: begin
+          reference_chip = int'(a);
+          reference_low = longint'(b);
+          reference_high = longint'(c);
+          reference_seen = '1;
         end
         OP_WINDOW: begin
           window_record = int'(a);

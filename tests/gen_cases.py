@@ -38,20 +38,24 @@ OP_SETTLE = 15
 OP_WATCHDOG = 16
 OP_RELEASE = 17
 OP_OVERLAP = 18
+OP_REFERENCE = 19
 
 # expected chip kinds
 EXACT = 0
 CLOSED = 1
 PASSED = 2
 
-# expect and strobe flags
+# expect, stream and strobe flags
 RESYNC = 2
+LATE_START = 2
 ARM_RELATIVE = 1 << 16
+ARM_LATE = 1 << 17
 
 # bench array sizes, as declared in tb/tcr_tb.sv
 MAX_SAMPLES = 16384
 MAX_EXPECTED = 32768
 MAX_PROGRAM = 2048
+MAX_ARMS = 128
 
 # output latency of a released chip, K1 to the chip port, in cycles; the bench
 # fails when a strobe falls outside the range built from it
@@ -106,16 +110,18 @@ class Case:
         self.time = time
         self.op(OP_WAIT, time)
 
-    def stream(self, start, port, first=None):
+    def stream(self, start, port, first=None, flags=0):
         """Drives ``port`` from bench cycle ``start``; model cycle c is bench cycle start + c.
 
         ``first`` names the line of an earlier stream of the same port, which is then driven again.
+        With ``LATE_START`` the stream starts as many cycles after ``start`` as the reference chip
+        was shown after its earliest modelled cycle.
         """
         if first is None:
             first = len(self.samples)
             for valid, samples_i, samples_q in port:
                 self.samples.append(sample_line(valid, samples_i, samples_q))
-        self.op(OP_STREAM, start, first, len(port))
+        self.op(OP_STREAM, start, first, len(port), flags)
         return first
 
     def expect(self, records, required, flags=0, window=0):
@@ -141,7 +147,9 @@ class Case:
     def write(self, directory):
         self.op(OP_END)
         self.program.insert(0, (OP_WATCHDOG, self.time * 3 // 2 + 4000, 0, 0, 0))
-        if len(self.samples) > MAX_SAMPLES or len(self.expected) > MAX_EXPECTED or len(self.program) > MAX_PROGRAM:
+        arms = sum(1 for step in self.program if step[0] == OP_ARM)
+        if (len(self.samples) > MAX_SAMPLES or len(self.expected) > MAX_EXPECTED or len(self.program) > MAX_PROGRAM
+                or arms > MAX_ARMS):
             raise ValueError(f"{self.name}: a bench array is too small")
         write_hex(directory / f"{self.name}.smp.hex", self.samples, 25)
         write_hex(directory / f"{self.name}.exp.hex", self.expected, 16)
@@ -434,9 +442,15 @@ def start_case(case, config, registers):
     registers.expect_status(case, st_state=tcr_model.ACQUISITION)
 
 
-def finish_case(case, model, stream_start, port_length, registers, drain=4000, **status):
+def finish_case(case, model, stream_start, port_length, registers, drain=4000, shown_by=None, **status):
+    """Drains the chips and reads the status; ``shown_by`` is the latest cycle
+    of the last required chip, when the output lags the input by more than the wait."""
     case.wait(stream_start + port_length + 250)
+    if shown_by is not None and shown_by > case.time + drain:
+        raise ValueError(f"{case.name}: the last required chip may come after the drain")
     case.op(OP_DRAIN, drain)
+    if shown_by is not None:
+        case.time = max(case.time, shown_by)
     fields = model.status()
     fields.update(status)
     registers.expect_status(case, **fields)
@@ -862,23 +876,23 @@ class Bist:
         case.time = time + self.duration()
 
 
-def case_bist(registers, bist):
-    case = Case("bist")
+def case_bist(registers, bist, name="bist", seed=14):
+    case = Case(name)
     cycles = 3000
     pl_len = 36
     pl_interval = 400
     stim = stimulus.generate(cycles, samples_per_chip=2.0, frequency=1e-5, phase=0.7, esn0_db=12,
-                             pl_len=pl_len, pl_interval=pl_interval, seed=14)
+                             pl_len=pl_len, pl_interval=pl_interval, seed=seed)
     port = stim.port()
     frm_delay = 2
     base = tcr_model.Config(pl_seq=stim.pl_seq, pl_len=pl_len, pl_interval=pl_interval, frm_delay=frm_delay)
     probe = BenchModel(base).simulate(port[:1000], extra=0)
     grid = block_position(probe, stim, 0)
-    chip, offset = first_strobe_chip(base, port, grid, frm_delay, PASS_LATENCY, "bist")
+    chip, offset = first_strobe_chip(base, port, grid, frm_delay, PASS_LATENCY, name)
     config = tcr_model.Config(pl_seq=stim.pl_seq, pl_len=pl_len, pl_interval=pl_interval, frm_delay=frm_delay,
                               frm_offset=offset)
     plans = [StrobePlan(chip, PASS_LATENCY)]
-    model, _, _ = plan_strobes(config, port, plans, "bist")
+    model, _, _ = plan_strobes(config, port, plans, name)
 
     # enter in a tracked interval, far from a block end
     period = pl_len + pl_interval
@@ -897,15 +911,15 @@ def case_bist(registers, bist):
             again = StrobePlan(output.index, PASS_LATENCY)
             break
     if again is None:
-        raise ValueError("bist: no chip after BIST names a block start")
+        raise ValueError(f"{name}: no chip after BIST names a block start")
     plans.append(again)
-    model, _, _ = plan_strobes(config, port, plans, "bist", options=lambda times: {"bist": [(enter, leave)]})
+    model, _, _ = plan_strobes(config, port, plans, name, options=lambda times: {"bist": [(enter, leave)]})
     outcomes = [s.outcome for s in model.strobes]
     if outcomes != ["start", "start"]:
-        raise ValueError(f"bist: strobes {outcomes}")
+        raise ValueError(f"{name}: strobes {outcomes}")
     if again.low < status_read + READ_CYCLES:
-        raise ValueError("bist: the strobe after BIST may come before the state is read")
-    pilot_sanity(model, stim, "bist")
+        raise ValueError(f"{name}: the strobe after BIST may come before the state is read")
+    pilot_sanity(model, stim, name)
 
     strobes = strobe_list(plans, config, [p.middle for p in plans])
     held = BenchModel(config, bist=[(enter, leave)]).simulate(port, strobes=strobes)
@@ -916,7 +930,7 @@ def case_bist(registers, bist):
                 if other.position(o.index).k1_cycle > leave + 10]
         mine = [(output_key(o), o.address % 2) for o in resumed if held.position(o.index).k1_cycle > leave + 10]
         if late != mine:
-            raise ValueError("bist: the chips after BIST depend on the cycles in which it runs")
+            raise ValueError(f"{name}: the chips after BIST depend on the cycles in which it runs")
     before = [o for o in held.outputs if held.release_cycles[held.outputs.index(o)] < enter]
     required_before = held.required(enter - SEGMENT_LATENCY[1] - 20)
     search = sum(1 for o in resumed if held.position(o.index).k1_cycle < leave + 60)
@@ -936,6 +950,72 @@ def case_bist(registers, bist):
     case.notes.append(f"BIST from model cycle {enter} to {leave}, strobe ranges "
                       + ", ".join(f"{p.low} to {p.high}" for p in plans))
     return case
+
+
+class Reentry(Bist):
+    """BIST sessions entered again one to six cycles after they were left, each
+    with its first access in the fourth cycle with bist_en high, and every row
+    read back against its last write, in a later session too."""
+
+    WRITE_READ = 4
+    LENGTHS = {Bist.WRITE: 2, Bist.READ: 5, WRITE_READ: 6}
+
+    # a read whose data does not come waits up to 7 more cycles in the bench,
+    # so each session leaves late enough that a failure moves no later session
+    READ_SLACK = 7
+
+    def sessions(self):
+        """(cycles with bist_en low before the session, accesses as (action, bank, row)).
+
+        A session that opens with a read follows a read of another row of the
+        same SRAM, so a dropped read cannot show the data that it expects.
+        """
+        rows = [(1, 9), (0, 77), (2, 130), (3, 211), (4, 260), (5, 333), (6, 402), (7, 511), (5, 12), (4, 99),
+                (6, 230)]
+        write, read, both = self.WRITE, self.READ, self.WRITE_READ
+        return [
+            (0, [(write, bank, row) for bank, row in rows] + [(read, bank, row) for bank, row in rows]),
+            (1, [(both, 3, 201), (read, 1, 9), (read, 5, 12)]),
+            (2, [(read, 5, 333), (both, 6, 17), (read, 3, 201)]),
+            (3, [(both, 0, 300), (read, 6, 17), (read, 4, 99)]),
+            (4, [(write, 2, 450), (read, 2, 450), (read, 0, 300)]),
+            (5, [(read, 4, 260), (both, 1, 480), (read, 6, 230)]),
+            (6, [(both, 7, 44), (read, 2, 130)]),
+            (1, [(read, 6, 402), (write, 0, 501), (read, 0, 501)]
+             + [(read, bank, row) for bank, row in rows]
+             + [(read, 3, 201), (read, 6, 17), (read, 0, 300), (read, 2, 450), (read, 1, 480), (read, 7, 44)]),
+        ]
+
+    def steps(self, time):
+        """Program steps from ENTER at ``time``, and the cycle of the last LEAVE."""
+        written = {}
+        steps = []
+        enter = time
+        for session, (gap, accesses) in enumerate(self.sessions()):
+            enter += gap
+            steps.append((OP_BIST, self.ENTER, enter, 0))
+            steps.append((OP_IDLE, 2, 0, 0))
+            leave = enter + 3
+            for action, bank, row in accesses:
+                if action != self.READ:
+                    written[bank, row] = 0x7E000000 | session << 12 | bank << 9 | row
+                if (bank, row) not in written:
+                    raise ValueError(f"reentry: SRAM {bank} row {row} is read before it is written")
+                steps.append((OP_BIST, action, bank << 9 | row, written[bank, row]))
+                leave += self.LENGTHS[action] + (self.READ_SLACK if action != self.WRITE else 0)
+            steps.append((OP_BIST, self.LEAVE, leave, 0))
+            enter = leave
+        return steps, leave
+
+    def duration(self):
+        return self.steps(0)[1]
+
+    def run(self, case, time):
+        case.wait(time)
+        steps, leave = self.steps(time)
+        for step in steps:
+            case.op(*step)
+        case.time = leave
 
 
 def pause_strobe(config, port, gap_at, gap, label):
@@ -1888,6 +1968,301 @@ def case_limits(registers, resets):
     return case
 
 
+def noise_port(cycles, seed, amplitude=1600):
+    """Uniform noise of up to ``amplitude`` on every sample, valid in every cycle."""
+    rng = np.random.default_rng(seed)
+    values = rng.integers(-amplitude, amplitude + 1, size=(cycles, 2, 4))
+    return [(1, tuple(int(v) for v in values[cycle, 0]), tuple(int(v) for v in values[cycle, 1]))
+            for cycle in range(cycles)]
+
+
+# idle cycles at the cut of a late start, enough for both loops to settle, so
+# that a longer pause changes no chip
+LATE_PAUSE = 24
+
+
+class Reader:
+    """The chip port after a late start, in the model's cycles: the reference
+    chip in its earliest cycle and one pair per cycle after it.
+
+    The bench stretches the pause at the cut by as many cycles as the
+    reference chip is late, so the chips after the cut reach the derotator as
+    many cycles later as they are shown.
+    """
+
+    def __init__(self, model, chip, latency=SEGMENT_LATENCY):
+        number, address = model.number_of(chip)
+        if address % 2:
+            raise ValueError(f"reference chip {chip} leaves in slot 1")
+        self.model = model
+        self.chip = chip
+        self.number = number
+        self.base = number - address
+        self.latency = latency
+        self.low, self.high = model.output_cycles(number, latency, base=self.base)
+
+        # the last chip that is ready, at the longest latency, before the reader reaches it
+        self.reach = number
+        for pair in range(number + 2, len(model.outputs) - 1, 2):
+            word_last = min(self.base + ((pair - self.base) | 3), len(model.outputs) - 1)
+            ready = max(model.release_cycles[pair + 1], model.position(model.outputs[word_last].index).k1_cycle)
+            if ready + latency[1] > self.low + (pair - number) // 2:
+                break
+            self.reach = pair + 1
+
+    @property
+    def cut(self):
+        """First cycle after the pause, by when the bench has seen the reference chip."""
+        return self.high + 8
+
+    def shown(self, chip):
+        number, _ = self.model.number_of(chip)
+        return self.low + (number - self.number) // 2
+
+    def check(self, last_chip, label):
+        if self.model.number_of(last_chip)[0] > self.reach:
+            raise ValueError(f"{label}: chip {last_chip} may be read after a pause in the output")
+
+
+def late_model(config, port, cut, strobes, changes=(), late=0):
+    """The model with a pause ahead of ``cut``, stretched by ``late`` cycles, with
+    the strobes and configuration changes from the cut on moved by as many."""
+    paused = with_gap(port, cut - LATE_PAUSE, LATE_PAUSE + late)
+    strobes = [(time + late if time >= cut else time, first) for time, first in strobes]
+    changes = [(time + late if time >= cut else time, values) for time, values in changes]
+    return BenchModel(config, config_changes=changes).simulate(paused, strobes=strobes)
+
+
+def waiting_peak(model, reader):
+    """Most segments that have chips in the ring at once while the reader shows one pair per cycle."""
+    last_chip = model.outputs[reader.reach].index
+    first = {}
+    last = {}
+    for output in model.outputs:
+        if output.segment is not None:
+            first.setdefault(output.segment, output.index)
+            last[output.segment] = output.index
+    end = reader.shown(last_chip)
+    events = []
+    for segment, index in first.items():
+        events.append((model.position(index).k1_cycle, 1))
+        if last[segment] <= last_chip:
+            events.append((reader.shown(last[segment]) + 1, -1))
+    level = peak = 0
+    for time, step in sorted(events):
+        if time > end:
+            break
+        level += step
+        peak = max(peak, level)
+    return peak
+
+
+def check_late(build, start_times, lates, label):
+    """The outputs must not depend on the start strobe's cycle in its range, nor on the stretch."""
+    reference = None
+    for time in start_times:
+        for late in lates:
+            model = build(time, late)
+            keys = [output_key(o) for o in model.outputs]
+            if reference is None:
+                reference = keys
+            elif keys != reference:
+                raise ValueError(f"{label}: the outputs change with the start strobe at {time} and a stretch of {late}")
+
+
+def late_start(case, registers, config, port, cut, start_plan, reference, arms, at_strobe, model, margin=40):
+    """The program of one stream with a late start after ``cut``, from the active set on."""
+    start = case.time + margin
+    case.wait(start - 20)
+    case.stream(start, port[:cut])
+    case.expect(chip_records(model.outputs), model.required(len(port)))
+    arm(case, start, start_plan, config.frm_delay)
+    case.op(OP_REFERENCE, reference.chip, start + reference.low, start + reference.high)
+    for chip, time in arms:
+        case.op(OP_ARM, chip, start + time, start + time, config.frm_delay | ARM_LATE)
+
+    # the new layout waits for the first strobe after the start strobe's decision
+    case.wait(start + start_plan.high + tcr_model.STROBE_DECISION_CYCLES + 20)
+    registers.configure(case, tcr_model.Config(**at_strobe), names=list(at_strobe))
+    registers.commit(case, at_strobe=True)
+    registers.expect_flags(case, registers.COMMIT_PENDING, registers.COMMIT_PENDING)
+    if case.time + 20 > start + arms[0][1]:
+        raise ValueError(f"{case.name}: the first off-grid strobe may come before the commit is pending")
+    case.stream(start + cut, port[cut:], flags=LATE_START)
+    return start
+
+
+class Backlog:
+    """A stream whose off-grid strobes fall while the output reads a long
+    segment, everything that the model needs for it, and the program."""
+
+    def __init__(self, config, port, start_plan, start_first, reader, cut, arms, offset, short, label):
+        self.config = replace(config, frm_offset=offset)
+        self.port = port
+        self.paused = with_gap(port, cut - LATE_PAUSE, LATE_PAUSE)
+        self.start_plan = start_plan
+        self.start_first = start_first
+        self.reader = reader
+        self.cut = cut
+        self.arms = arms
+        self.short = short
+        self.label = label
+        self.strobes = [(time, wrap(chip + offset, 16)) for chip, time in arms]
+        self.changes = [(arms[0][1] + tcr_model.STROBE_CONFIG_CYCLES, short)]
+
+    def build(self, start_time, late=0):
+        return late_model(self.config, self.port, self.cut, [(start_time, self.start_first)] + self.strobes,
+                          self.changes, late)
+
+    def check(self):
+        """The model at the start strobe's middle cycle, checked against its range and the stretch."""
+        span = self.reader.high - self.reader.low
+        check_late(self.build, (self.start_plan.low, self.start_plan.high), (0, 1, span), self.label)
+        model = self.build(self.start_plan.middle)
+        outcomes = [s.outcome for s in model.strobes]
+        if outcomes != ["start"] + ["offgrid"] * len(self.arms):
+            raise ValueError(f"{self.label}: strobes {outcomes}")
+        if any(s.first_position > s.decision_index for s in model.strobes):
+            raise ValueError(f"{self.label}: F lies after the decision")
+        if sum(1 for s in model.segments if s.closed) != len(self.arms):
+            raise ValueError(f"{self.label}: an off-grid strobe closes no segment")
+        final = Reader(model, self.reader.chip)
+        if (final.low, final.high) != (self.reader.low, self.reader.high):
+            raise ValueError(f"{self.label}: the strobes move the reference chip")
+        final.check(self.arms[-1][0], self.label)
+        return model, waiting_peak(model, final)
+
+    def program(self, case, registers, model, margin=40):
+        start = late_start(case, registers, self.config, self.paused, self.cut, self.start_plan, self.reader,
+                           self.arms, self.short, model, margin)
+
+        # the ring drains long after the input ends, the later the more the start is stretched
+        latest = self.build(self.start_plan.middle, self.reader.high - self.reader.low)
+        last = model.required(len(self.paused)) - 1
+        shown_by = start + latest.output_cycles(last, SEGMENT_LATENCY, base=self.reader.base)[1]
+        finish_case(case, model, start, len(self.paused), registers, shown_by=shown_by)
+
+
+def backlog_start(config, port, label, begin=200):
+    """The model without a strobe, and the first chip from ``begin`` on to strobe on in acquisition."""
+    plain = BenchModel(config).simulate(port, extra=0)
+    for chip in range(begin, begin + 800, 2):
+        plan = StrobePlan(chip, PASS_LATENCY)
+        try:
+            plan.low, plan.high = strobe_plan(plain, chip, config.frm_delay, PASS_LATENCY)
+        except (ValueError, IndexError):
+            continue
+        return plain, plan
+    raise ValueError(f"{label}: no chip to strobe on")
+
+
+def backlog_reader(config, port, start_strobe, label):
+    """A reference chip 300 positions into the first segment, and the cut after it."""
+    model = BenchModel(config).simulate(port, strobes=[start_strobe])
+    chip = model.segments[0].start_index + 300
+    reader = Reader(model, chip + model.number_of(chip)[1] % 2)
+    cut = reader.cut
+    reader = Reader(late_model(config, port, cut, [start_strobe]), reader.chip)
+    if reader.cut != cut:
+        raise ValueError(f"{label}: the pause moves the reference chip")
+    return reader, cut
+
+
+def restart_behind(config, short, port, closing_after, label):
+    """One off-grid strobe, which applies ``short``, decided ``closing_after``
+    positions into the segment that fills while the first one is read."""
+    plain, start_plan = backlog_start(config, port, label)
+
+    # F of the start strobe is position 0, so the first block starts a period on
+    offset = -start_plan.chip
+    start_first = 0
+    if plain.decision_chip(start_plan.high) > config.pl_interval - 40:
+        raise ValueError(f"{label}: the start strobe is not decided in mid-interval")
+    reader, cut = backlog_reader(config, port, (start_plan.middle, start_first), label)
+
+    target = reader.model.segments[1].start_index + closing_after
+    closing = reader.chip
+    while True:
+        closing += 2
+        time = reader.shown(closing) + config.frm_delay
+        if time >= cut and reader.model.decision_chip(time) >= target:
+            break
+    return Backlog(config, port, start_plan, start_first, reader, cut, [(closing, time)], offset, short, label)
+
+
+def chain_behind(config, short, port, spacings, label, ahead=3, begin=200):
+    """Off-grid strobes ``spacings`` cycles apart while the first segment is
+    read, the first applying ``short``. F lies ``ahead`` positions after each
+    decision, less a period, so every restart measures a block at once and the
+    next strobe closes the segment that it starts."""
+    plain, start_plan = backlog_start(config, port, label, begin)
+    short_period = short["pl_len"] + short["pl_interval"]
+
+    # F of the start strobe not below 0 and before its decisions, which fall in mid-interval
+    m_low = plain.decision_chip(start_plan.low)
+    m_high = plain.decision_chip(start_plan.high)
+    lowest = max(0, m_high - config.pl_len - config.pl_interval + 40) - start_plan.chip
+    highest = m_low - start_plan.chip - config.pl_len - 40
+    if highest - lowest < short_period:
+        raise ValueError(f"{label}: the start strobe leaves no room for F")
+    offset = highest
+    for _ in range(6):
+        start_first = start_plan.chip + offset
+        reader, cut = backlog_reader(config, port, (start_plan.middle, start_first), label)
+        first_segment = reader.model.segments[0]
+        last_chip = first_segment.start_index + first_segment.length - 40
+
+        arms = []
+        chip = reader.chip
+        while reader.shown(chip) + config.frm_delay < cut:
+            chip += 2
+        for spacing in spacings:
+            if chip > last_chip:
+                break
+            arms.append((chip, reader.shown(chip) + config.frm_delay))
+            chip += 2 * spacing
+        decision = reader.model.decision_chip(arms[0][1])
+        step = (decision - arms[0][0] + ahead - offset) % short_period
+        if step == 0:
+            return Backlog(config, port, start_plan, start_first, reader, cut, arms, offset, short, label)
+        offset += step if offset + step <= highest else step - short_period
+        if offset < lowest:
+            break
+    raise ValueError(f"{label}: the frame offset does not settle")
+
+
+def case_backlog(registers, resets):
+    case = Case("backlog")
+    gains = {"tl_kp": 15, "tl_ki": 31, "frm_delay": 2}
+    rng = np.random.default_rng(51)
+
+    # a layout of 77 positions applied behind a segment of 1,476: its segments
+    # complete about every 39 cycles while the long one is read
+    config = tcr_model.Config(pl_len=36, pl_interval=1440, pl_seq=int.from_bytes(rng.bytes(16), "little"), **gains)
+    restart = restart_behind(config, {"pl_len": 12, "pl_interval": 65}, noise_port(3200, 52), 868, "backlog")
+    model, peak = restart.check()
+    closed = next(s for s in model.segments if s.closed)
+    completed = sum(1 for s in model.segments if s.pilot_len == 12 and s.released)
+    start_case(case, restart.config, registers)
+    restart.program(case, registers, model)
+    case.notes.append(f"closed after {model.strobes[1].decision_index - closed.start_index} positions, "
+                      f"{completed} segments of 77, at most {peak} segments in the ring")
+
+    # behind the longest segment, off-grid strobes 21 to 40 cycles apart, each
+    # closing the segment that the restart before it began
+    spacings = [int(d) for d in np.where(rng.random(80) < 0.8, rng.integers(21, 26, 80), rng.integers(26, 41, 80))]
+    config = tcr_model.Config(pl_len=64, pl_interval=3000, pl_seq=int.from_bytes(rng.bytes(16), "little"), **gains)
+    chain = chain_behind(config, {"pl_len": 16, "pl_interval": 97}, noise_port(5300, 53), spacings, "backlog")
+    model, peak = chain.check()
+    used = [later[1] - earlier[1] for earlier, later in zip(chain.arms, chain.arms[1:])]
+    registers.configure(case, chain.config)
+    registers.commit(case, at_strobe=False)
+    resets.core(case, case.time + 20)
+    chain.program(case, registers, model, margin=60)
+    case.notes.append(f"{len(chain.arms)} off-grid strobes {min(used)} to {max(used)} cycles apart, "
+                      f"at most {peak} segments in the ring")
+    return case
+
 BUILDERS = {
     "workload": lambda r, s, b: case_workload(r),
     "slip": lambda r, s, b: case_slip(r, s),
@@ -1902,6 +2277,8 @@ BUILDERS = {
     "latency": lambda r, s, b: case_latency(r),
     "skipped": lambda r, s, b: case_skipped(r),
     "overlaps": lambda r, s, b: case_overlaps(r),
+    "backlog": lambda r, s, b: case_backlog(r, s),
+    "reentry": lambda r, s, b: case_bist(r, Reentry(), "reentry", seed=44),
 }
 
 

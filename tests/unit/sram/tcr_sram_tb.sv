@@ -31,14 +31,21 @@ module tcr_sram_tb;
   bit          checks_on = 1'b0;
   int          address_span = 16;
 
-  // model of the wrapper as specified
-  bit          model_mode = 1'b0;
-  int          model_step = 0;
-  bit          model_on = 1'b0;
+  // runs of one bist_en level since reset
+  logic        level_before = 1'b0;
+  int          run_length = 0;
+  int          previous_run = 0;
+  int          since_reset = 0;
+  bit          low_since_reset = 1'b0;
+  int          first_access = 0;
+
   logic [63:0] memory [512];
   bit          written [512];
   bit          read_due = 1'b0;
   logic [63:0] read_expected;
+  logic [8:0]  read_address;
+  logic [8:0]  directed_address = '1;
+  int          directed_reads = 0;
 
   always #(CLK_PERIOD / 2) clk = !clk;
 
@@ -60,6 +67,11 @@ module tcr_sram_tb;
     .bist_din   (bist_din),
     .bist_ready (bist_ready)
   );
+
+  function automatic string cycles_text(int count, string level);
+    if (count == 1) return $sformatf("1 cycle %s", level);
+    return $sformatf("%0d cycles %s", count, level);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -97,9 +109,10 @@ module tcr_sram_tb;
     logic enabled_now;
     enabled_now = dut.u_macro.A_MEN || dut.u_macro.A_BIST_MEN;
     if (checks_on && !forced) begin
-      if ($isunknown({dut.u_macro.A_MEN, dut.u_macro.A_BIST_MEN, dut.u_macro.A_BIST_EN})) begin
-        fail("macro enable unknown");
+      if ($isunknown({dut.u_macro.A_MEN, dut.u_macro.A_BIST_MEN, dut.u_macro.A_BIST_EN, bist_ready})) begin
+        fail("macro enable or bist_ready unknown");
       end
+      if (dut.u_macro.A_BIST_EN !== bist_en_pin_before) switches++;
       if (dut.u_macro.A_BIST_EN !== bist_en_pin_before && (enabled_now || enabled_before)) begin
         fail("access in the cycle before or after A_BIST_EN changed");
       end
@@ -126,41 +139,104 @@ module tcr_sram_tb;
     if (checks_on && scan_mode) check_quiet("in scan mode");
   end
 
-  // expected pins and data at each edge, from the state before it
+  // pins and data at each edge, from the requests and the runs of bist_en
   always @(posedge clk) begin
-    bit allowed;
     bit func_access;
     bit bist_access;
-    allowed = model_on && model_step == 0 && !scan_mode && rst_n;
+    bit functional_passes;
+    string after;
+
+    if (!rst_n || scan_mode) begin
+      run_length = 0;
+      previous_run = 0;
+      since_reset = 0;
+      low_since_reset = 1'b1;
+    end else begin
+      since_reset++;
+      if (run_length > 0 && bist_en == level_before) begin
+        run_length++;
+      end else begin
+        previous_run = run_length;
+        run_length = 1;
+        first_access = 0;
+      end
+      level_before = bist_en;
+      low_since_reset = low_since_reset && !bist_en;
+      if (first_access == 0 && (bist_en ? bist_ready : dut.u_macro.A_MEN) === 1'b1) first_access = run_length;
+    end
 
     if (checks_on && rst_n && !scan_mode) begin
-      if (dut.u_macro.A_BIST_EN !== model_mode) fail("A_BIST_EN not as specified");
-      if (bist_ready !== (allowed && model_mode)) fail("bist_ready not as specified");
-      if (dut.u_macro.A_MEN !== (allowed && !model_mode && men)) fail("A_MEN not as specified");
-      if (dut.u_macro.A_BIST_MEN !== (allowed && model_mode && bist_men)) fail("A_BIST_MEN not as specified");
-      if (allowed && !model_mode && {dut.u_macro.A_WEN, dut.u_macro.A_REN} !== {wen, ren}) fail("functional enables not passed");
-      if (allowed && model_mode && {dut.u_macro.A_BIST_WEN, dut.u_macro.A_BIST_REN} !== {bist_wen, bist_ren}) fail("bist enables not passed");
+      functional_passes = dut.u_macro.A_MEN === men;
+      if (previous_run == 0) begin
+        after = "reset";
+      end else if (bist_en) begin
+        after = cycles_text(previous_run, "low");
+      end else begin
+        after = cycles_text(previous_run, "high");
+      end
+
+      // a request passes whole or is dropped
+      if (dut.u_macro.A_BIST_MEN !== (bist_ready && bist_men)) fail("A_BIST_MEN does not follow bist_ready");
+      if (bist_ready && {dut.u_macro.A_BIST_WEN, dut.u_macro.A_BIST_REN} !== {bist_wen, bist_ren}) fail("bist enables not passed");
+      if (dut.u_macro.A_MEN === 1'b1 && !men) fail("A_MEN without a request");
+      if (dut.u_macro.A_MEN === 1'b1 && {dut.u_macro.A_WEN, dut.u_macro.A_REN} !== {wen, ren}) fail("functional enables not passed");
+
+      // each port in its own mode only
+      if (bist_ready && dut.u_macro.A_BIST_EN !== 1'b1) fail("bist_ready with A_BIST_EN low");
+      if (dut.u_macro.A_MEN === 1'b1 && dut.u_macro.A_BIST_EN !== 1'b0) fail("functional access with A_BIST_EN high");
+
+      // first cycles after reset
+      if (since_reset == 1) begin
+        if ({dut.u_macro.A_MEN, dut.u_macro.A_BIST_MEN, dut.u_macro.A_BIST_EN, bist_ready} !== 4'b0) fail("access or bist mode in the first cycle after reset");
+      end else if (low_since_reset && !functional_passes) begin
+        fail($sformatf("functional request dropped in cycle %0d after reset", since_reset));
+      end
+
+      // from the fourth cycle of a level on, its own port passes every request.
+      // bist_en and the bist requests pass the same register in the buffer, so
+      // this is also the fourth cycle of the level at the pin.
+      if (run_length >= 4 && bist_en && (bist_ready !== 1'b1 || dut.u_macro.A_BIST_EN !== 1'b1)) begin
+        fail($sformatf("bist_ready low in cycle %0d with bist_en high, after %s", run_length, after));
+      end
+      if (run_length >= 4 && !bist_en && (!functional_passes || dut.u_macro.A_BIST_EN !== 1'b0 || bist_ready !== 1'b0)) begin
+        fail($sformatf("functional request dropped in cycle %0d with bist_en low, after %s", run_length, after));
+      end
+
+      // a switch from a settled mode drops the requests of its first three cycles
+      if (run_length < 4 && previous_run >= 4 && bist_en && bist_ready !== 1'b0) begin
+        fail($sformatf("bist_ready in cycle %0d with bist_en high", run_length));
+      end
+      if (run_length < 4 && previous_run >= 4 && !bist_en && dut.u_macro.A_MEN !== 1'b0) begin
+        fail($sformatf("functional access in cycle %0d with bist_en low", run_length));
+      end
     end
 
     // the read of the last edge is on dout now
     if (read_due && checks_on) begin
-      if (dout !== read_expected) fail($sformatf("dout %h, expected %h", dout, read_expected));
+      if (dout !== read_expected) begin
+        fail($sformatf("dout %h at address %0d, expected %h", dout, read_address, read_expected));
+      end else if (read_address == directed_address) begin
+        directed_reads++;
+      end
       reads_checked++;
     end
     read_due = 1'b0;
 
-    func_access = allowed && !model_mode && men;
-    bist_access = allowed && model_mode && bist_men;
+    // accesses that reached the macro
+    func_access = rst_n && !scan_mode && dut.u_macro.A_MEN === 1'b1;
+    bist_access = rst_n && !scan_mode && dut.u_macro.A_BIST_MEN === 1'b1;
     if (func_access && wen) begin
       memory[addr] = din;
       written[addr] = 1'b1;
       if (ren) begin
         read_due = 1'b1;
         read_expected = din;
+        read_address = addr;
       end
     end else if (func_access && ren && written[addr]) begin
       read_due = 1'b1;
       read_expected = memory[addr];
+      read_address = addr;
     end
     if (bist_access && bist_wen) begin
       memory[bist_addr] = bist_din;
@@ -168,35 +244,16 @@ module tcr_sram_tb;
       if (bist_ren) begin
         read_due = 1'b1;
         read_expected = bist_din;
+        read_address = bist_addr;
       end
     end else if (bist_access && bist_ren && written[bist_addr]) begin
       read_due = 1'b1;
       read_expected = memory[bist_addr];
-    end
-
-    // sequencer as specified, enables low for two edges and A_BIST_EN switched between them
-    if (!rst_n) begin
-      model_on = 1'b0;
-      model_mode = 1'b0;
-      model_step = 0;
-    end else begin
-      model_on = 1'b1;
-      if (model_step == 2) begin
-        model_mode = !model_mode;
-        model_step = 1;
-      end else if (model_step == 1) begin
-        model_step = 0;
-      end else if (bist_en != model_mode) begin
-        model_step = 2;
-        switches++;
-      end
+      read_address = bist_addr;
     end
   end
 
   always @(negedge rst_n) begin
-    model_on = 1'b0;
-    model_mode = 1'b0;
-    model_step = 0;
     read_due = 1'b0;
   end
 
@@ -215,6 +272,41 @@ module tcr_sram_tb;
     rst_n = 1'b0;
     #(length);
     rst_n = 1'b1;
+  endtask
+
+  task automatic request(input bit bist_port, input bit write, input logic [8:0] where, input logic [63:0] value);
+    {men, wen, ren, bist_men, bist_wen, bist_ren} = 6'b0;
+    if (bist_port) begin
+      {bist_men, bist_wen, bist_ren} = {1'b1, write, !write};
+      bist_addr = where;
+      bist_din = value;
+    end else begin
+      {men, wen, ren} = {1'b1, write, !write};
+      addr = where;
+      din = value;
+    end
+  endtask
+
+  // switch to a level with reads held on its port from the first cycle, a
+  // write in the fourth and reads again after it, which must return the write
+  task automatic switch_with_write(input bit level, input string label, input logic [8:0] where);
+    logic [63:0] value;
+    int reads_before;
+    value = {$urandom, $urandom};
+    reads_before = directed_reads;
+    directed_address = where;
+    set_bist(level);
+    for (int cycle = 1; cycle <= 8; cycle++) begin
+      request(level, cycle == 4, where, value);
+      @(posedge clk);
+      #1ns;
+    end
+    {men, bist_men} = 2'b00;
+    @(posedge clk);
+    #1ns;
+    $display("%s: first access in cycle %0d", label, first_access);
+    if (directed_reads == reads_before) fail($sformatf("%s: write of cycle 4 not read back", label));
+    directed_address = '1;
   endtask
 
   initial begin
@@ -246,6 +338,47 @@ module tcr_sram_tb;
       set_bist(1'b0);
       cycles(10);
     end
+    set_bist(1'b1);
+    cycles(12);
+    for (int gap = 1; gap <= 6; gap++) begin
+      set_bist(1'b0);
+      cycles(gap - 1);
+      set_bist(1'b1);
+      cycles(10);
+    end
+    set_bist(1'b0);
+    cycles(12);
+
+    // bist_en toggled in runs of one to five cycles
+    for (int run = 0; run < 120; run++) begin
+      set_bist(!bist_en);
+      cycles($urandom_range(0, 4));
+    end
+    set_bist(1'b0);
+    cycles(12);
+
+    // a write in the fourth cycle after each short run, both ways
+    traffic_on = 1'b0;
+    @(posedge clk);
+    #1ns;
+    {men, bist_men} = 2'b00;
+    for (int hold = 1; hold <= 6; hold++) begin
+      set_bist(1'b1);
+      cycles(hold - 1);
+      switch_with_write(1'b0, {"bist_en low after ", cycles_text(hold, "high")}, 9'(96 + hold));
+      cycles(8);
+    end
+    set_bist(1'b1);
+    cycles(12);
+    for (int gap = 1; gap <= 6; gap++) begin
+      set_bist(1'b0);
+      cycles(gap - 1);
+      switch_with_write(1'b1, {"bist_en high after ", cycles_text(gap, "low")}, 9'(64 + gap));
+      cycles(8);
+    end
+    set_bist(1'b0);
+    cycles(12);
+    traffic_on = 1'b1;
 
     // a reset in each cycle of a switch, both ways
     for (int level = 0; level < 2; level++) begin
