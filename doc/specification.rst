@@ -608,6 +608,23 @@ loop latency and the division (about 3,150 positions at N = 3,000 and
 Lp = 64), well inside 8,192, so no configured interval can overrun the ring.
 When the first segment starts, the output pauses while it fills.
 
+Each segment has a descriptor from its first position until the output has
+passed its last one. The output reads at most LANES chips a cycle, no faster
+than they can arrive, so a backlog of 3,150 positions takes up to
+3,150 / LANES cycles to read. Behind it a new segment can start in every
+20 cycles, since each accepted off-grid strobe closes the segment that the
+restart before it began, and a period of 72 positions starts one at most every
+36 cycles at two positions a cycle. With 50 cycles for the release and the
+read pipeline, at most 2 + ceil((ceil(3,150 / LANES) + 50) / 20) descriptors
+wait at once, 84 at LANES = 2 and 162 at LANES = 1, and the buffer holds that
+many. Segments that are not yet released keep their descriptors in a window
+of eight registers. A full segment is released about 28 cycles after its last
+position (the block phase and a 20-cycle division) and a closed one within a
+cycle of its end, so no more than four are unreleased at once. Released
+descriptors move to two banks of latches, even and odd positions, from which
+the oldest two are read. Their phase step is kept in 26 bits, since
+abs(delta) < 2^31 / 72 < 2^25.
+
 Phase interpolation
 ~~~~~~~~~~~~~~~~~~~
 

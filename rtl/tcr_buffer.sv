@@ -468,10 +468,11 @@ module tcr_buffer #(
 
   // segments and release
   logic [1:0]       pop_count;
-  logic [1:0]       segment_head;
-  logic [3:0][13:0] bound_start_chip;
-  logic [3:0][13:0] bound_end_chip;
-  logic [3:0][15:0] bound_pilot_index;
+  logic [13:0]      head_start_chip;
+  logic [13:0]      head_end_chip;
+  logic [15:0]      head_pilot_index;
+  logic [13:0]      next_start_chip;
+  logic [13:0]      next_end_chip;
   logic             head_valid;
   logic             head_start_odd;
   logic             head_released;
@@ -501,10 +502,11 @@ module tcr_buffer #(
     .blk_first         (in_blk_first),
     .blk_phase         (in_blk_phase),
     .pop_count         (pop_count),
-    .head              (segment_head),
-    .bound_start_chip  (bound_start_chip),
-    .bound_end_chip    (bound_end_chip),
-    .bound_pilot_index (bound_pilot_index),
+    .head_start_chip   (head_start_chip),
+    .head_end_chip     (head_end_chip),
+    .head_pilot_index  (head_pilot_index),
+    .next_start_chip   (next_start_chip),
+    .next_end_chip     (next_end_chip),
     .head_valid        (head_valid),
     .head_start_odd    (head_start_odd),
     .head_released     (head_released),
@@ -536,10 +538,11 @@ module tcr_buffer #(
     .queue_write       (function_held),
     .queue_word        (bank_word),
     .queue_pop         (queue_pop),
-    .head              (segment_head),
-    .bound_start_chip  (bound_start_chip),
-    .bound_end_chip    (bound_end_chip),
-    .bound_pilot_index (bound_pilot_index),
+    .head_start_chip   (head_start_chip),
+    .head_end_chip     (head_end_chip),
+    .head_pilot_index  (head_pilot_index),
+    .next_start_chip   (next_start_chip),
+    .next_end_chip     (next_end_chip),
     .head_valid        (head_valid),
     .head_start_odd    (head_start_odd),
     .head_released     (head_released),

@@ -26,12 +26,12 @@ module tcr_buffer_segments #(
   // segments that the output has passed
   input  logic [1:0]          pop_count,
 
-  // the bounds of all four entries, which the read side tests before it
-  // picks the oldest segment by the head pointer
-  output logic [1:0]          head,
-  output logic [3:0][13:0]    bound_start_chip,
-  output logic [3:0][13:0]    bound_end_chip,
-  output logic [3:0][15:0]    bound_pilot_index,
+  // bounds of the oldest segment and the one after it
+  output logic [13:0]         head_start_chip,
+  output logic [13:0]         head_end_chip,
+  output logic [15:0]         head_pilot_index,
+  output logic [13:0]         next_start_chip,
+  output logic [13:0]         next_end_chip,
 
   // oldest segment and the one after it
   output logic                head_valid,
@@ -46,32 +46,61 @@ module tcr_buffer_segments #(
   output logic [31:0]         next_step
 );
 
-  localparam int Entries = 4;
+
+  // the output may read the longest backlog, 3,150 positions, at LANES chips
+  // a cycle, while an off-grid strobe every 20 cycles leaves a closed
+  // segment behind it; 50 cycles cover the read pipeline and the release
+  localparam int BacklogPositions = 3150;
+  localparam int StrobeCycles = 20;
+  localparam int ReadCycles = (BacklogPositions + LANES - 1) / LANES + 50;
+  localparam int Waiting = 2 + (ReadCycles + StrobeCycles - 1) / StrobeCycles;
+  localparam int Released = 2 * ((Waiting + 1) / 2);
+  localparam int BankDepth = Released / 2;
+  localparam int BankBits = $clog2(BankDepth);
+  localparam int Unreleased = 8;
+  localparam int StepBits = 26;
+
+  typedef logic [$clog2(Unreleased)-1:0] slot_t;
+  typedef logic [BankBits-1:0]           bank_index_t;
+
+  function automatic bank_index_t following(input bank_index_t index);
+    following = index == bank_index_t'(BankDepth - 1) ? '0 : index + 1'b1;
+  endfunction
 
   // ramps are kept half a table step ahead, so that their top ten bits are
   // the rounded table index
   localparam logic [31:0] IndexRounding = 32'h0020_0000;
 
-  // descriptor entries
-  logic [Entries-1:0]        entry_valid;
-  logic [Entries-1:0]        entry_full;
-  logic [Entries-1:0]        entry_closed;
-  logic [Entries-1:0]        entry_start_known;
-  logic [Entries-1:0]        entry_end_known;
-  logic [Entries-1:0]        entry_released;
-  logic [Entries-1:0][13:0]  entry_start_chip;
-  logic [Entries-1:0][13:0]  entry_end_chip;
-  logic [Entries-1:0]        entry_start_odd;
-  logic [Entries-1:0][15:0]  entry_pilot_index;
-  logic [Entries-1:0][12:0]  entry_length;
-  logic [Entries-1:0][6:0]   entry_pilot_length;
-  logic [Entries-1:0][15:0]  entry_phase_start;
-  logic [Entries-1:0][15:0]  entry_phase_end;
-  logic [Entries-1:0][31:0]  entry_ramp;
-  logic [Entries-1:0][31:0]  entry_step;
+  typedef struct packed {
+    logic [13:0]         start_chip;
+    logic [13:0]         end_chip;
+    logic                start_odd;
+    logic [15:0]         pilot_index;
+    logic [31:0]         ramp;
+    logic [StepBits-1:0] step;
+  } descriptor_t;
 
-  logic [1:0] tail;
-  logic [1:0] calc;
+  // segments not yet released, oldest at calc
+  logic [Unreleased-1:0]             slot_live;
+  logic [Unreleased-1:0]             slot_full;
+  logic [Unreleased-1:0]             slot_closed;
+  logic [Unreleased-1:0]             slot_start_known;
+  logic [Unreleased-1:0]             slot_end_known;
+  logic [Unreleased-1:0][13:0]       slot_start_chip;
+  logic [Unreleased-1:0][13:0]       slot_end_chip;
+  logic [Unreleased-1:0]             slot_start_odd;
+  logic [Unreleased-1:0][15:0]       slot_pilot_index;
+  logic [Unreleased-1:0][12:0]       slot_length;
+  logic [Unreleased-1:0][6:0]        slot_pilot_length;
+  logic [Unreleased-1:0][15:0]       slot_phase_start;
+  logic [Unreleased-1:0][15:0]       slot_phase_end;
+
+  slot_t      tail;
+  slot_t      calc;
+  slot_t      calc_next;
+  logic [3:0] unreleased_count;
+
+  assign calc_next = calc + 1'b1;
 
   // chips of this cycle, lane 0 first, with their indexes and ring addresses
   logic [1:0]       start;
@@ -141,7 +170,7 @@ module tcr_buffer_segments #(
   // lane 1 test without wr_n.
   logic        segment_open;
   logic [15:0] segment_end;
-  logic [1:0]  open_entry;
+  slot_t       open_entry;
   logic [15:0] distance;
   logic [15:0] started_distance;
 
@@ -179,7 +208,7 @@ module tcr_buffer_segments #(
   logic        end_second;
   logic        full_second;
   logic [13:0] end_second_chip;
-  logic [1:0]  end_second_entry;
+  slot_t       end_second_entry;
   logic        open_second;
 
   always_comb begin
@@ -239,7 +268,7 @@ module tcr_buffer_segments #(
   // arrives at most one cycle after the segment's first chip
   logic [15:0] chain_phase;
   logic        start_watch;
-  logic [1:0]  start_entry;
+  slot_t       start_entry;
   logic [15:0] push_phase;
 
   assign push_phase = blk_valid ? blk_phase : chain_phase;
@@ -260,6 +289,8 @@ module tcr_buffer_segments #(
     end
   end
 
+
+
   // release, one segment at a time in index order
   logic        divide_start;
   logic        divide_busy;
@@ -268,18 +299,19 @@ module tcr_buffer_segments #(
   logic [31:0] divide_ramp;
   logic        release_closed;
   logic        release_now;
+  logic        calc_live;
 
-  assign release_closed = !divide_busy && entry_valid[calc] && entry_start_known[calc] && entry_closed[calc]
-                          && !entry_released[calc];
-  assign divide_start = !halt && !divide_busy && !divide_done && entry_valid[calc] && entry_start_known[calc]
-                        && entry_full[calc] && entry_end_known[calc] && !entry_released[calc];
+  assign calc_live = unreleased_count != 4'd0;
+  assign release_closed = !divide_busy && calc_live && slot_start_known[calc] && slot_closed[calc];
+  assign divide_start = !halt && !divide_busy && !divide_done && calc_live && slot_start_known[calc]
+                        && slot_full[calc] && slot_end_known[calc];
   assign release_now = !halt && (release_closed || divide_done);
 
   // a closed segment keeps the phase of the block before it
   logic [31:0] release_ramp;
   logic [31:0] release_step;
 
-  assign release_ramp = release_closed ? {entry_phase_start[calc], 16'd0} + IndexRounding : divide_ramp;
+  assign release_ramp = release_closed ? {slot_phase_start[calc], 16'd0} + IndexRounding : divide_ramp;
   assign release_step = release_closed ? 32'd0 : divide_step;
 
   tcr_buffer_divider u_divider (
@@ -288,28 +320,15 @@ module tcr_buffer_segments #(
     .scan_mode      (scan_mode),
     .flush          (halt),
     .start          (divide_start),
-    .phase_start    (entry_phase_start[calc]),
-    .phase_end      (entry_phase_end[calc]),
-    .segment_length (entry_length[calc]),
-    .pilot_length   (entry_pilot_length[calc]),
+    .phase_start    (slot_phase_start[calc]),
+    .phase_end      (slot_phase_end[calc]),
+    .segment_length (slot_length[calc]),
+    .pilot_length   (slot_pilot_length[calc]),
     .busy           (divide_busy),
     .done           (divide_done),
     .phase_step     (divide_step),
     .ramp_start     (divide_ramp)
   );
-
-  // entry updates
-  logic [Entries-1:0] popped;
-
-  always_comb begin
-    popped = '0;
-    if (pop_count != 2'd0) begin
-      popped[head] = 1'b1;
-    end
-    if (pop_count == 2'd2) begin
-      popped[2'(head + 2'd1)] = 1'b1;
-    end
-  end
 
   logic [15:0] push_pilot;
   logic [13:0] push_end_chip;
@@ -317,76 +336,71 @@ module tcr_buffer_segments #(
   assign push_pilot = wr_n + push_offset + 16'(seg_n);
   assign push_end_chip = chip_count + 14'(!start[0]) + 14'(seg_len);
 
-  for (genvar entry = 0; entry < Entries; entry++) begin : g_entry
+  for (genvar slot = 0; slot < Unreleased; slot++) begin : g_slot
     logic push_here;
     logic end_first_here;
     logic end_second_here;
     logic start_here;
     logic end_here;
     logic release_here;
-    logic entry_load;
-    logic entry_clk;
+    logic slot_load;
+    logic slot_clk;
 
-    assign push_here = push && tail == 2'(entry);
-    assign end_first_here = end_first && open_entry == 2'(entry);
-    assign end_second_here = end_second && end_second_entry == 2'(entry);
-    assign start_here = start_watch && start_entry == 2'(entry);
+    assign push_here = push && tail == slot_t'(slot);
+    assign end_first_here = end_first && open_entry == slot_t'(slot);
+    assign end_second_here = end_second && end_second_entry == slot_t'(slot);
+    assign start_here = start_watch && start_entry == slot_t'(slot);
     // a block that is not first ends the segment that filled before it
-    assign end_here = blk_valid && !blk_first && entry_valid[entry] && entry_full[entry]
-                      && !entry_end_known[entry];
-    assign release_here = release_now && calc == 2'(entry);
-    assign entry_load = !halt && (push_here || end_first_here || end_second_here || start_here || end_here
-                                  || release_here);
+    assign end_here = blk_valid && !blk_first && slot_live[slot] && slot_full[slot] && !slot_end_known[slot];
+    assign release_here = release_now && calc == slot_t'(slot);
+    assign slot_load = !halt && (push_here || end_first_here || end_second_here || start_here || end_here);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        entry_valid[entry] <= 1'b0;
-        entry_full[entry] <= 1'b0;
-        entry_closed[entry] <= 1'b0;
-        entry_start_known[entry] <= 1'b0;
-        entry_end_known[entry] <= 1'b0;
-        entry_released[entry] <= 1'b0;
-      end else if (halt || popped[entry]) begin
-        entry_valid[entry] <= 1'b0;
-        entry_full[entry] <= 1'b0;
-        entry_closed[entry] <= 1'b0;
-        entry_start_known[entry] <= 1'b0;
-        entry_end_known[entry] <= 1'b0;
-        entry_released[entry] <= 1'b0;
+        slot_live[slot] <= 1'b0;
+        slot_full[slot] <= 1'b0;
+        slot_closed[slot] <= 1'b0;
+        slot_start_known[slot] <= 1'b0;
+        slot_end_known[slot] <= 1'b0;
+      end else if (halt) begin
+        slot_live[slot] <= 1'b0;
+        slot_full[slot] <= 1'b0;
+        slot_closed[slot] <= 1'b0;
+        slot_start_known[slot] <= 1'b0;
+        slot_end_known[slot] <= 1'b0;
       end else begin
         if (push_here) begin
-          entry_valid[entry] <= 1'b1;
-          entry_full[entry] <= 1'b0;
-          entry_closed[entry] <= 1'b0;
-          entry_start_known[entry] <= 1'b0;
-          entry_end_known[entry] <= 1'b0;
-          entry_released[entry] <= 1'b0;
+          slot_live[slot] <= 1'b1;
+          slot_full[slot] <= 1'b0;
+          slot_closed[slot] <= 1'b0;
+          slot_start_known[slot] <= 1'b0;
+          slot_end_known[slot] <= 1'b0;
         end
         if (end_first_here) begin
-          entry_full[entry] <= full_first;
-          entry_closed[entry] <= !full_first;
+          slot_full[slot] <= full_first;
+          slot_closed[slot] <= !full_first;
         end
         if (end_second_here) begin
-          entry_full[entry] <= full_second;
-          entry_closed[entry] <= !full_second;
+          slot_full[slot] <= full_second;
+          slot_closed[slot] <= !full_second;
         end
         if (start_here) begin
-          entry_start_known[entry] <= 1'b1;
+          slot_start_known[slot] <= 1'b1;
         end
         if (end_here) begin
-          entry_end_known[entry] <= 1'b1;
+          slot_end_known[slot] <= 1'b1;
         end
         if (release_here) begin
-          entry_released[entry] <= 1'b1;
+          slot_live[slot] <= 1'b0;
         end
       end
     end
 
     tcr_clock_gate u_gate (
       .clk       (clk),
-      .en        (entry_load),
+      .en        (slot_load),
       .scan_mode (scan_mode),
-      .gclk      (entry_clk)
+      .gclk      (slot_clk)
     );
 
     // an open segment ends at the latest M chips after its first
@@ -398,10 +412,8 @@ module tcr_buffer_segments #(
     logic [6:0]  pilot_length;
     logic [15:0] phase_start;
     logic [15:0] phase_end;
-    logic [31:0] ramp;
-    logic [31:0] step;
 
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge slot_clk) begin
       if (push_here) begin
         start_chip <= push_chip;
         end_chip <= push_end_chip;
@@ -423,66 +435,225 @@ module tcr_buffer_segments #(
       if (end_here) begin
         phase_end <= blk_phase;
       end
-      if (release_here) begin
-        ramp <= release_ramp;
-        step <= release_step;
-      end
     end
 
-    assign entry_start_chip[entry] = start_chip;
-    assign entry_end_chip[entry] = end_chip;
-    assign entry_start_odd[entry] = start_odd;
-    assign entry_pilot_index[entry] = pilot_index;
-    assign entry_length[entry] = length;
-    assign entry_pilot_length[entry] = pilot_length;
-    assign entry_phase_start[entry] = phase_start;
-    assign entry_phase_end[entry] = phase_end;
-    assign entry_ramp[entry] = ramp;
-    assign entry_step[entry] = step;
+    assign slot_start_chip[slot] = start_chip;
+    assign slot_end_chip[slot] = end_chip;
+    assign slot_start_odd[slot] = start_odd;
+    assign slot_pilot_index[slot] = pilot_index;
+    assign slot_length[slot] = length;
+    assign slot_pilot_length[slot] = pilot_length;
+    assign slot_phase_start[slot] = phase_start;
+    assign slot_phase_end[slot] = phase_end;
   end
 
-  // queue pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
       tail <= '0;
       calc <= '0;
+      unreleased_count <= '0;
     end else if (halt) begin
-      head <= '0;
       tail <= '0;
       calc <= '0;
+      unreleased_count <= '0;
     end else begin
-      head <= head + pop_count;
       if (push) begin
-        tail <= tail + 2'd1;
+        tail <= tail + 1'b1;
       end
       if (release_now) begin
-        calc <= calc + 2'd1;
+        calc <= calc + 1'b1;
+      end
+      unreleased_count <= unreleased_count + 4'(push) - 4'(release_now);
+    end
+  end
+
+  // released segments wait in two banks of latches, even and odd positions,
+  // so that the oldest two are read through one multiplexer each. A latch
+  // is written in the cycle after the release from a register, and is read
+  // from the cycle after that.
+  descriptor_t release_entry;
+  descriptor_t written_entry;
+  logic        written_clk;
+
+  assign release_entry = '{
+    start_chip:  slot_start_chip[calc],
+    end_chip:    slot_end_chip[calc],
+    start_odd:   slot_start_odd[calc],
+    pilot_index: slot_pilot_index[calc],
+    ramp:        release_ramp,
+    step:        release_step[StepBits-1:0]
+  };
+
+  tcr_clock_gate u_written_gate (
+    .clk       (clk),
+    .en        (release_now),
+    .scan_mode (scan_mode),
+    .gclk      (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    written_entry <= release_entry;
+  end
+
+  logic        write_odd;
+  bank_index_t write_index;
+  logic        head_odd;
+  bank_index_t even_index;
+  bank_index_t odd_index;
+  logic [$clog2(Released + 1)-1:0] released_count;
+
+  logic [1:0][BankDepth-1:0] bank_write;
+  descriptor_t [1:0]         bank_read;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    descriptor_t [BankDepth-1:0] entries;
+    bank_index_t                 read_index;
+
+    assign read_index = bank == 0 ? even_index : odd_index;
+
+    for (genvar entry = 0; entry < BankDepth; entry++) begin : g_entry
+      logic        entry_clk;
+      descriptor_t stored;
+
+      tcr_clock_gate u_gate (
+        .clk       (clk),
+        .en        (bank_write[bank][entry]),
+        .scan_mode (scan_mode),
+        .gclk      (entry_clk)
+      );
+
+      always_latch begin
+        if (entry_clk) begin
+          stored = written_entry;
+        end
+      end
+
+      assign entries[entry] = stored;
+    end
+
+    always_comb begin
+      bank_read[bank] = '0;
+      for (int entry = 0; entry < BankDepth; entry++) begin
+        if (read_index == bank_index_t'(entry)) begin
+          bank_read[bank] = entries[entry];
+        end
       end
     end
   end
 
-  // the queue never overflows: in tracking it holds at most three segments
-  assert property (@(posedge clk) disable iff (!rst_n) (push && entry_valid[tail]) !== 1'b1);
+  for (genvar entry = 0; entry < BankDepth; entry++) begin : g_write
+    assign bank_write[0][entry] = release_now && !write_odd && write_index == bank_index_t'(entry);
+    assign bank_write[1][entry] = release_now && write_odd && write_index == bank_index_t'(entry);
+  end
 
-  // views for the output
-  logic [1:0] head_next;
+  // the oldest released segment lies in the even bank at even_index when
+  // head_odd is low, else in the odd bank at odd_index; the one after it in
+  // the other bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_odd <= 1'b0;
+      write_index <= '0;
+      head_odd <= 1'b0;
+      even_index <= '0;
+      odd_index <= '0;
+      released_count <= '0;
+    end else if (halt) begin
+      write_odd <= 1'b0;
+      write_index <= '0;
+      head_odd <= 1'b0;
+      even_index <= '0;
+      odd_index <= '0;
+      released_count <= '0;
+    end else begin
+      if (release_now) begin
+        write_odd <= !write_odd;
+        if (write_odd) begin
+          write_index <= following(write_index);
+        end
+      end
+      if (pop_count == 2'd2) begin
+        even_index <= following(even_index);
+        odd_index <= following(odd_index);
+      end else if (pop_count == 2'd1) begin
+        head_odd <= !head_odd;
+        if (head_odd) begin
+          odd_index <= following(odd_index);
+        end else begin
+          even_index <= following(even_index);
+        end
+      end
+      released_count <= released_count + ($bits(released_count))'(release_now) - ($bits(released_count))'(pop_count);
+    end
+  end
 
-  assign head_next = head + 2'd1;
+  // the queues never overflow, and the output passes released segments only
+  assert property (@(posedge clk) disable iff (!rst_n) (push && slot_live[tail]) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (release_now && released_count == ($bits(released_count))'(Released)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (32'(pop_count) > 32'(released_count)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   (release_now && release_step[31:StepBits-1] != '0 && release_step[31:StepBits-1] != '1) !== 1'b1);
 
-  assign bound_start_chip = entry_start_chip;
-  assign bound_end_chip = entry_end_chip;
-  assign bound_pilot_index = entry_pilot_index;
+  // views for the output: released segments first, then the unreleased
+  descriptor_t released_head;
+  descriptor_t released_next;
+  logic        unreleased_one;
+  logic        unreleased_two;
 
-  assign head_valid = entry_valid[head];
-  assign head_start_odd = entry_start_odd[head];
-  assign head_released = entry_released[head];
-  assign head_ramp = entry_ramp[head];
-  assign head_step = entry_step[head];
-  assign next_valid = entry_valid[head_next];
-  assign next_start_odd = entry_start_odd[head_next];
-  assign next_released = entry_released[head_next];
-  assign next_ramp = entry_ramp[head_next];
-  assign next_step = entry_step[head_next];
+  assign released_head = head_odd ? bank_read[1] : bank_read[0];
+  assign released_next = head_odd ? bank_read[0] : bank_read[1];
+  assign unreleased_one = unreleased_count != 4'd0;
+  assign unreleased_two = unreleased_count > 4'd1;
+
+  always_comb begin
+    if (released_count != '0) begin
+      head_valid = 1'b1;
+      head_released = 1'b1;
+      head_start_chip = released_head.start_chip;
+      head_end_chip = released_head.end_chip;
+      head_start_odd = released_head.start_odd;
+      head_pilot_index = released_head.pilot_index;
+      head_ramp = released_head.ramp;
+      head_step = 32'(signed'(released_head.step));
+    end else begin
+      head_valid = unreleased_one;
+      head_released = 1'b0;
+      head_start_chip = slot_start_chip[calc];
+      head_end_chip = slot_end_chip[calc];
+      head_start_odd = slot_start_odd[calc];
+      head_pilot_index = slot_pilot_index[calc];
+      head_ramp = '0;
+      head_step = '0;
+    end
+  end
+
+  always_comb begin
+    if (released_count > ($bits(released_count))'(1)) begin
+      next_valid = 1'b1;
+      next_released = 1'b1;
+      next_start_chip = released_next.start_chip;
+      next_end_chip = released_next.end_chip;
+      next_start_odd = released_next.start_odd;
+      next_ramp = released_next.ramp;
+      next_step = 32'(signed'(released_next.step));
+    end else if (released_count != '0) begin
+      next_valid = unreleased_one;
+      next_released = 1'b0;
+      next_start_chip = slot_start_chip[calc];
+      next_end_chip = slot_end_chip[calc];
+      next_start_odd = slot_start_odd[calc];
+      next_ramp = '0;
+      next_step = '0;
+    end else begin
+      next_valid = unreleased_two;
+      next_released = 1'b0;
+      next_start_chip = slot_start_chip[calc_next];
+      next_end_chip = slot_end_chip[calc_next];
+      next_start_odd = slot_start_odd[calc_next];
+      next_ramp = '0;
+      next_step = '0;
+    end
+  end
 
 endmodule

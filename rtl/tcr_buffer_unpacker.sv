@@ -15,10 +15,11 @@ module tcr_buffer_unpacker #(
   output logic                       queue_pop,
 
   // segments
-  input  logic [1:0]                 head,
-  input  logic [3:0][13:0]           bound_start_chip,
-  input  logic [3:0][13:0]           bound_end_chip,
-  input  logic [3:0][15:0]           bound_pilot_index,
+  input  logic [13:0]                head_start_chip,
+  input  logic [13:0]                head_end_chip,
+  input  logic [15:0]                head_pilot_index,
+  input  logic [13:0]                next_start_chip,
+  input  logic [13:0]                next_end_chip,
   input  logic                       head_valid,
   input  logic                       head_start_odd,
   input  logic                       head_released,
@@ -92,42 +93,40 @@ module tcr_buffer_unpacker #(
   endfunction
 
   // group classes by ring address; chip l of the group lies at or after a
-  // bound when the group's first chip lies at most l before it. Every
-  // entry's bounds are tested, and the head pointer picks the results, so
-  // that the pick does not come before the subtractions.
-  logic [13:0]         out_chip;
-  logic [1:0]          head_next;
-  logic [3:0][LANES:0] start_reached;
-  logic [3:0][LANES:0] end_reached;
-  logic [LANES:0]      in_head;
-  logic [LANES:0]      in_next;
-  logic [LANES:0]      past_head;
-  logic [LANES:0]      past_next;
+  // bound when the group's first chip lies at most l before it
+  logic [13:0]    out_chip;
+  logic [LANES:0] head_start_reached;
+  logic [LANES:0] head_end_reached;
+  logic [LANES:0] next_start_reached;
+  logic [LANES:0] next_end_reached;
+  logic [LANES:0] in_head;
+  logic [LANES:0] in_next;
+  logic [LANES:0] past_head;
+  logic [LANES:0] past_next;
 
   function automatic logic reached(input logic [13:0] difference, input int slot);
     reached = !difference[13] || (slot != 0 && difference >= 14'(-slot));
   endfunction
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_bounds
-    logic [13:0] from_start;
-    logic [13:0] from_end;
+  logic [13:0] from_head_start;
+  logic [13:0] from_head_end;
+  logic [13:0] from_next_start;
+  logic [13:0] from_next_end;
 
-    assign from_start = out_chip - bound_start_chip[entry];
-    assign from_end = out_chip - bound_end_chip[entry];
-
-    for (genvar slot = 0; slot <= LANES; slot++) begin : g_slot
-      assign start_reached[entry][slot] = reached(from_start, slot);
-      assign end_reached[entry][slot] = reached(from_end, slot);
-    end
-  end
-
-  assign head_next = head + 2'd1;
+  assign from_head_start = out_chip - head_start_chip;
+  assign from_head_end = out_chip - head_end_chip;
+  assign from_next_start = out_chip - next_start_chip;
+  assign from_next_end = out_chip - next_end_chip;
 
   for (genvar slot = 0; slot <= LANES; slot++) begin : g_class
-    assign past_head[slot] = head_valid && end_reached[head][slot];
-    assign past_next[slot] = next_valid && end_reached[head_next][slot];
-    assign in_head[slot] = head_valid && start_reached[head][slot] && !end_reached[head][slot];
-    assign in_next[slot] = next_valid && start_reached[head_next][slot] && !in_head[slot];
+    assign head_start_reached[slot] = reached(from_head_start, slot);
+    assign head_end_reached[slot] = reached(from_head_end, slot);
+    assign next_start_reached[slot] = reached(from_next_start, slot);
+    assign next_end_reached[slot] = reached(from_next_end, slot);
+    assign past_head[slot] = head_valid && head_end_reached[slot];
+    assign past_next[slot] = next_valid && next_end_reached[slot];
+    assign in_head[slot] = head_valid && head_start_reached[slot] && !head_end_reached[slot];
+    assign in_next[slot] = next_valid && next_start_reached[slot] && !in_head[slot];
   end
 
   // skip marks of the group's chips, and their position indexes. The
@@ -162,12 +161,12 @@ module tcr_buffer_unpacker #(
   assign pending_index = chip_index[0];
 
   // readiness and pilot flags. A chip is a pilot from the head's pilot
-  // index on. The test is made on read_index for every entry and for the
-  // zero to three steps that the marks can add, and then picked.
+  // index on. The test is made on read_index for the zero to three steps
+  // that the marks can add, and then picked.
   logic [LANES-1:0] slot_ready;
   logic [LANES-1:0] in_pilot;
-  logic [3:0][3:0]  entry_pilot_reached;
   logic [3:0]       pilot_reached;
+  logic [15:0]      pilot_distance;
 
   // sign of value + step for a step of 0 to 3: the sum changes sign only
   // when the carry runs through bits 14 to 2
@@ -175,17 +174,11 @@ module tcr_buffer_unpacker #(
     negative_after = value[15] ^ (&value[14:2] && 3'(value[1:0]) + 3'(step) >= 3'd4);
   endfunction
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_pilot
-    logic [15:0] pilot_distance;
+  assign pilot_distance = read_index - head_pilot_index;
 
-    assign pilot_distance = read_index - bound_pilot_index[entry];
-
-    for (genvar step = 0; step < 4; step++) begin : g_step
-      assign entry_pilot_reached[entry][step] = !negative_after(pilot_distance, 2'(step));
-    end
+  for (genvar step = 0; step < 4; step++) begin : g_step
+    assign pilot_reached[step] = !negative_after(pilot_distance, 2'(step));
   end
-
-  assign pilot_reached = entry_pilot_reached[head];
 
   for (genvar slot = 0; slot < LANES; slot++) begin : g_ready
     assign slot_ready[slot] = (!in_head[slot] || head_released) && (!in_next[slot] || next_released);

@@ -33,7 +33,9 @@ module tcr_sram (
 
   // the macro allows no access in the cycle before and after A_BIST_EN
   // changes, so both enables stay low for the edge before and the edge after
-  // the switch
+  // the switch. A request that turns back before A_BIST_EN changes cancels
+  // the switch, and one that turns back in the cycle after it starts the
+  // next switch at once, so that a short gap in bist_en delays no access.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_on <= 1'b0;
@@ -48,11 +50,15 @@ module tcr_sram (
           end
         end
         2'd2: begin
-          bist_mode <= !bist_mode;
-          switch_step <= 2'd1;
+          if (bist_en != bist_mode) begin
+            bist_mode <= !bist_mode;
+            switch_step <= 2'd1;
+          end else begin
+            switch_step <= 2'd0;
+          end
         end
         default: begin
-          switch_step <= 2'd0;
+          switch_step <= bist_en != bist_mode ? 2'd2 : 2'd0;
         end
       endcase
     end
