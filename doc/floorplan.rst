@@ -22,14 +22,19 @@ of SRAM, the core is (1.5894 + 1.2008) / 0.62 = 4.5004 mm2, so 5,226 sites by
 of 0.96 um east and west and 11.34 um north and south, the die is 2510.40 by
 1814.40 um (4.5549 mm2). ``flow/config.mk`` holds the outline as
 ``FROZEN_SITES`` and ``FROZEN_ROWS``. The plan's estimate was 2.45 by 1.75 mm
-from 1.45 mm2 of cells. The one RTL change after the freeze, in the frame
-unit (commit 0615f41, for a failing bench run), raised the cell area to
-1.6021 mm2 and the starting utilization at the fixed outline to 62.36%.
+from 1.45 mm2 of cells. An RTL change in the frame unit (commit 0615f41, for
+a failing bench run) raised the cell area to 1.6021 mm2 and the starting
+utilization at the fixed outline to 62.36%. Release 1.4 keeps a descriptor
+for every segment that can wait in the chip buffer (specification, Release
+and occupancy), which raises the cell area to 1.9642 mm2 and the starting
+utilization in the same outline to 70.42%. ``TARGET_UTILIZATION`` holds this
+figure for the floorplan check, and the outline does not move.
 
 The plan counted about 93,000 synthesized and 107,000 placed cells. The first
 synthesis gave 113,765 cells and the RTL of commit 0615f41 gives 114,556
 (9,476 flops), so the planned size is corrected to these figures; the record
-First synthesis says where the difference lies.
+First synthesis says where the difference lies. The RTL of release 1.4 gives
+135,231 cells, 9,598 flops and 8,652 latches among them.
 
 SRAM stacks
 -----------
@@ -56,7 +61,7 @@ Logic regions
 The south band, under the stacks, holds from west to east lane 0, the window
 register file with the timing loop over it, lane 1, and the carrier loop.
 The window, both lanes and the timing loop are regions sized from their
-units' cell area at a density of 0.5. The carrier has no region: placed in
+units' cell area, at a density of 0.6 for the window and 0.65 for the rest. The carrier has no region: placed in
 one at the east end, its cells drew the chip and buffer nets through a
 crowded corner. The window region lies right over the sample pins, so the
 write path is short, and between both lanes, so every read port runs to its

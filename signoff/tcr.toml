@@ -102,6 +102,11 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and stitched into chains after placement"
 
+[[allow]]
+what = "latch"
+names = ["u_buffer.u_segments.g_bank*"]
+reason = "released segment descriptors are a latch array, each entry opened by its own clock gate in the cycle after a registered write and read only from the cycle after that"
+
 # code that no input reaches, each with its argument
 [[coverage.exclude]]
 module = "tcr_atan_rom"
