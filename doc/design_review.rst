@@ -226,3 +226,67 @@ tied reset.
      - low
      - The ECO's bench searches 640 starts, over 237 ns.
      - the ECO's bench run ``overlaps``
+
+Release 1.4
+-----------
+
+The faults F1 and F2 were found at the chip port of release 1.3. The fix of
+F1 changes the buffer's segment storage, so the change was reviewed again:
+the old and the new storage ran side by side in the bench and on random input
+at both lane counts, about eight million cycles with releases, single and
+double pops, halts and core resets, and no view of the output differed; the
+most waiting segments were driven at both lane counts (80 of 84 at
+LANES = 2, 156 of 162 at LANES = 1, at most four unreleased), the 26-bit step
+was bounded, and the sequencer was run through every ``bist_en`` sequence of
+14 cycles from either mode against the macro's access rule. That review
+found F3 and F4 and no functional fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Behind a backlog of one long segment, a shorter period, or off-grid
+       strobes 21 to 40 cycles apart that each close the segment the last
+       restart began, leave more than four segments waiting. The fifth
+       overwrote the descriptor that the output was reading, and its chips
+       left with another segment's ramp.
+     - high
+     - A descriptor for every segment that legal input can leave waiting,
+       84 at LANES = 2 (specification, Release and occupancy), unreleased
+       ones in a window of eight registers and released ones in two banks
+       of latches.
+     - bench run ``backlog`` (up to 20 and 56 segments in the ring), which
+       fails on release 1.3's RTL, and the assertions on both stores
+   * - F2
+     - ``bist_en`` low for one or two cycles between BIST sessions: the
+       wrappers switch back only after the started switch has ended, and the
+       access in the fourth cycle with ``bist_en`` high is dropped.
+     - medium
+     - The sequencer compares ``bist_en`` with its mode in both steps of a
+       switch.
+     - bench run ``reentry`` and the SRAM unit bench (gaps and pulses of 1
+       to 6 cycles, and 120 at random), which fail on release 1.3's RTL
+   * - F3
+     - The first statement of the latch store said that no latch is read in
+       the cycle in which it opens. A descriptor that becomes the head or
+       the next segment in the cycle after its release is read through its
+       open latch, as the old entries were read in that cycle.
+     - low
+     - The RTL comment and the sign-off's latch entry state the read-through
+       path, which the timer checks with borrowing.
+     - sign-off checks ``slack`` and ``structure``
+   * - F4
+     - A one-cycle pulse of ``bist_en``, a one-cycle gap and ``bist_en``
+       high again: the wrappers switch twice, and an access in the second
+       cycle is dropped, although the interface reference allowed it after
+       any one-cycle gap.
+     - low
+     - The interface reference allows the second-cycle access only after at
+       least two cycles high before the gap.
+     - SRAM unit bench (pulses and gaps of 1 to 6 cycles)

@@ -469,8 +469,11 @@ module tcr_buffer_segments #(
 
   // released segments wait in two banks of latches, even and odd positions,
   // so that the oldest two are read through one multiplexer each. A latch
-  // is written in the cycle after the release from a register, and is read
-  // from the cycle after that.
+  // opens in the cycle after the release, on a register that holds the
+  // descriptor, and the output may read through it while it is open, as it
+  // read the old entries in that cycle; the timer borrows for that path.
+  // At the edge at which a latch opens it lies past the released count, so
+  // no view takes it there.
   descriptor_t release_entry;
   descriptor_t written_entry;
   logic        written_clk;

@@ -105,7 +105,7 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 [[allow]]
 what = "latch"
 names = ["u_buffer.u_segments.g_bank*"]
-reason = "released segment descriptors are a latch array, each entry opened by its own clock gate in the cycle after a registered write and read only from the cycle after that"
+reason = "released segment descriptors are a latch array: each entry is opened by its own clock gate in the cycle after the release, on a register that holds the descriptor, and is read through from that cycle on, a path that the timer checks with borrowing; at the edge at which an entry opens no view selects it"
 
 # code that no input reaches, each with its argument
 [[coverage.exclude]]
