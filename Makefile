@@ -336,11 +336,12 @@ check-floorplan: $(BUILD)/tcr_placed.def $(NETLIST)
 	  --pin-order flow/south_pins.txt
 
 # the check must fail on a placement with an upright lower SRAM, a cell in a halo, misplaced pins, a core far too
-# large for its cells, no window region and no chains
+# large for its cells, no window region and no chains, and leave open only a miss that the pending list names
 test-check-floorplan:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v \
-	  --config flow/config.mk --pin-order flow/south_pins.txt > $(BUILD)/check_floorplan_bad.log
+	  --config flow/config.mk --pin-order flow/south_pins.txt --pending tests/cases/slack/pending_empty \
+	  > $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  macros: u_buffer.u_sram0.u_macro in R0 over u_buffer.u_sram1.u_macro in MX, found N and N" \
 	  $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  keep-outs: 1 cells inside an SRAM" $(BUILD)/check_floorplan_bad.log
@@ -349,6 +350,11 @@ test-check-floorplan:
 	grep -q "FAIL  outline: starting utilization 0.0349" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  window: region u_window defined" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  scan: chain 0 runs from scan_in\[0\] through 0 flops" $(BUILD)/check_floorplan_bad.log
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v \
+	  --config flow/config.mk --pin-order flow/south_pins.txt --pending tests/cases/floorplan/pending_utilization \
+	  > $(BUILD)/check_floorplan_open.log
+	grep -q "OPEN  outline: starting utilization 0.0349" $(BUILD)/check_floorplan_open.log
+	grep -q "FAIL  keep-outs: 1 cells inside an SRAM" $(BUILD)/check_floorplan_open.log
 	@echo "check_floorplan fails on tests/cases/floorplan_bad.def as it should"
 
 # negative placed slack must stand in signoff/pending

@@ -27,8 +27,9 @@ a failing bench run) raised the cell area to 1.6021 mm2 and the starting
 utilization at the fixed outline to 62.36%. Release 1.4 keeps a descriptor
 for every segment that can wait in the chip buffer (specification, Release
 and occupancy), which raises the cell area to 1.9642 mm2 and the starting
-utilization in the same outline to 70.42%. ``TARGET_UTILIZATION`` holds this
-figure for the floorplan check, and the outline does not move.
+utilization in the same outline to 70.42%. The outline does not move, since
+the die-area goal and the chip's floorplan rest on it, and the miss of the 62%
+target stands in ``signoff/pending``.
 
 The plan counted about 93,000 synthesized and 107,000 placed cells. The first
 synthesis gave 113,765 cells and the RTL of commit 0615f41 gives 114,556

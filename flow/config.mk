@@ -20,9 +20,7 @@ export CORNERS = slow fast
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(flow_dir)/outline.tcl
-# the outline stays as fixed at RTL freeze; the segment descriptors of release 1.4 raise the starting utilization
-# in it from 62.36% to 70.42%, which the floorplan check holds
-export TARGET_UTILIZATION = 0.70
+export TARGET_UTILIZATION = 0.62
 export ASPECT_RATIO = 1.4
 # outline fixed at RTL freeze: core 2508.48 x 1791.72 um, from 1.5894 mm2 of cells and 1.2008 mm2 of SRAM at 62%
 export FROZEN_SITES = 5226
