@@ -289,6 +289,33 @@ the row names a sign-off run.
      - 0 (router)
      - 0 with the main and extra rules
      - 1.907 and 1.201 of SRAM
+   * - `Descriptors in flip-flops <buffer-1.rst>`_, run buffer-1, RTL of
+       a trial before commit 45df5fd
+     - global placement (GPL-0301 at 119.9% of the top level's rows)
+     - not timed
+     - n/a
+     - not timed
+     - not routed
+     - not routed
+     - 2.252 (synthesis) and 1.201 of SRAM
+   * - `Descriptors in latches <buffer-1.rst>`_, run buffer-2, RTL of commit
+       45df5fd at release 1.3's densities
+     - global placement (GPL-0301, 0.110 mm2 of rows lacking)
+     - not timed
+     - n/a
+     - not timed
+     - not routed
+     - not routed
+     - 1.964 (synthesis) and 1.201 of SRAM
+   * - `Descriptors in latches <buffer-1.rst>`_, run buffer-3, RTL of commit
+       45df5fd with the densities of commit 914b81d
+     - GDS, sign-off without bench, coverage, mutants, gatesim, DRC and LVS
+     - +0.233 (sign-off, flip-flop endpoints; latches borrow)
+     - 0
+     - +0.076 (sign-off)
+     - 1,189 tracks at global route
+     - 0 (router)
+     - 2.331 and 1.201 of SRAM
 
 ``signoff.csv`` holds the figures of release 1.3's sign-off run release-6
 (rows ``tcr``), which ``signoff run --record`` wrote in place of those of run
