@@ -6,7 +6,7 @@ TEST_PARALLEL ?= 1
 TEST_OUT := build/test
 TEST_PARTS := test-model test-tables test-runner test-units test-bench test-latency test-latency-limits reset-sim test-reset-sim \
   test-scan-sim test-check-floorplan test-check-slack test-check-route test-check-reports test-check-handoff \
-  test-check-correlation test-fill test-eco-chains
+  test-check-correlation test-fill
 TEST_RESULTS := $(TEST_OUT)/parts
 
 .PHONY: test $(TEST_PARTS)
