@@ -77,14 +77,12 @@
       "+test=config",
       "+test=resets",
       "+test=restarts",
-      "+test=closes",
-      "+test=bist",
+      "+test=closes +then=backlog",
+      "+test=bist +then=reentry",
       "+test=intervals",
       "+test=limits",
       "+test=skipped",
-      "+test=overlaps",
-      "+test=backlog",
-      "+test=reentry"
+      "+test=overlaps"
     ]
   },
   "spec": "doc/specification.rst",

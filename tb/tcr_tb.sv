@@ -152,6 +152,7 @@ module tcr_tb;
   int errors = 0;
   int chips_checked = 0;
   longint unsigned now = 0;
+  bit between_cases = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -378,7 +379,7 @@ module tcr_tb;
   // clocked bench: the outputs of the cycle that ends, then the inputs of the next
   always @(posedge clk) begin
     logic [99:0] line;
-    if (now < 2)
+    if (now < 2 || between_cases)
       ;
     else if ($isunknown(chp_valid) && rst_n)
       fail("chip valid is unknown");
@@ -1065,7 +1066,70 @@ module tcr_tb;
     $finish(0);
   end
 
+  // the end of one case's program
+  task automatic close_case(string name);
+    if (expect_pointer < expect_required)
+      fail($sformatf("only %0d of %0d required chips were shown", expect_pointer - expect_base,
+                     expect_required - expect_base));
+    if (in_alternatives)
+      fail("the run ended inside the off-grid close");
+    if (arm_next < arm_count)
+      fail($sformatf("chip %0d, which the header detector waits for, was never shown in slot 0",
+                     arm_chip[arm_next]));
+    if (window_record >= 0 && !window_done)
+      fail("the throughput window did not complete");
+    $display("case %s: %0d chips checked, %0d errors so far", name, chips_checked, errors);
+  endtask
+
+  // a later case of the same run starts from the bench's first state, with its
+  // cycle count from zero; the design keeps its state until both resets
+  task automatic open_case(string name);
+    between_cases = 1'b1;
+    @(negedge clk);
+    now = 0;
+    stream_start = 0;
+    stream_first = 0;
+    stream_count = 0;
+    early_sample = '1;
+    stream_staged = 1'b0;
+    staged_first = 0;
+    staged_count = 0;
+    expect_pointer = 0;
+    expect_base = 0;
+    expect_end = 0;
+    expect_required = 0;
+    expect_window = 0;
+    resync_pending = 1'b0;
+    in_alternatives = 1'b0;
+    boundary_switched = 1'b0;
+    boundary_seen = -1;
+    table_count = 0;
+    arm_count = 0;
+    arm_next = 0;
+    detector_strobe = '1;
+    detector_echo = '1;
+    strobe_count = 0;
+    reference_chip = -1;
+    reference_low = 0;
+    reference_high = 0;
+    reference_seen = '1;
+    window_record = -1;
+    window_length = 0;
+    window_start = 0;
+    window_open = 1'b0;
+    window_done = 1'b0;
+    window_chips = 0;
+    core_release = 0;
+    bist_quiet_from = '1;
+    watchdog_limit = 40000;
+    $readmemh({cases, "/", name, ".smp.hex"}, samples);
+    $readmemh({cases, "/", name, ".exp.hex"}, expected);
+    $readmemh({cases, "/", name, ".prg.hex"}, program_words);
+    $display("case %s", name);
+  endtask
+
   initial begin
+    string next_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1090,6 +1154,22 @@ module tcr_tb;
     repeat (3) @(posedge cfg_clk);
 
     run_program();
+
+    // +then=NAME runs another case after this one, from both resets
+    if ($value$plusargs("then=%s", next_name)) begin
+      close_case(test_name);
+      open_case(next_name);
+      #(0.5);
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      between_cases = 1'b0;
+      fork
+        pulse_core(80, 1'b0);
+        pulse_cfg(80, 1'b0, 8'h0);
+      join
+      repeat (3) @(posedge cfg_clk);
+      run_program();
+    end
 
     if (expect_pointer < expect_required)
       fail($sformatf("only %0d of %0d required chips were shown", expect_pointer - expect_base,
