@@ -113,7 +113,7 @@ check-correlation: $(TIMING_REPORTS)
 	  --setup $(SIGNOFF_TIMING)/slow_1p08V_125C/sta.tsv --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/sta.tsv
 
 # the check must fail on a flow that reads better than the sign-off, on an endpoint either side lacks and on a short
-# report
+# report; it leaves the latches' data pins that a report names out of the setup lists, and fails on them unnamed
 test-check-correlation:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_correlation.py --report tests/cases/correlation/timing_bad.log \
@@ -129,6 +129,15 @@ test-check-correlation:
 	  --setup tests/cases/correlation/missing.tsv --hold tests/cases/correlation/hold.tsv \
 	  > $(BUILD)/check_correlation_missing.log
 	grep -q "^FAIL  .*missing.tsv" $(BUILD)/check_correlation_missing.log
+	python3 scripts/check_correlation.py --report tests/cases/correlation/timing_latch.log \
+	  --setup tests/cases/correlation/setup_latch.tsv --hold tests/cases/correlation/hold_latch.tsv \
+	  > $(BUILD)/check_correlation_latch.log
+	grep -q "^info  setup: 3 latch data pins at sign-off" $(BUILD)/check_correlation_latch.log
+	! python3 scripts/check_correlation.py --report tests/cases/correlation/timing_latch_unnamed.log \
+	  --setup tests/cases/correlation/setup_latch.tsv --hold tests/cases/correlation/hold_latch.tsv \
+	  > $(BUILD)/check_correlation_unnamed.log
+	grep -q "^FAIL  setup: u_buffer.u_segments.g_bank\[0\].g_entry\[17\].stored\[11\]\$$_DLATCH_P_/D at 0.000 ns" \
+	  $(BUILD)/check_correlation_unnamed.log
 	@echo "check_correlation fails on tests/cases/correlation as it should"
 
 # hand-off views: GDS, LEF, netlist, constraints, and the parasitics of each corner without and with the fill, and a

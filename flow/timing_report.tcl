@@ -23,10 +23,25 @@ report_tns -max -digits 3
 # worst endpoints
 set check [dict get {slow setup fast hold} $corner]
 set delay [dict get {setup max hold min} $check]
-set paths [find_timing_paths -path_delay $delay -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
-foreach path [lrange $paths 0 99] {
-  puts [format "endpoint %s %s %.6f %s" $check $corner [get_property $path slack] \
-    [get_full_name [get_property $path endpoint]]]
+# A latch whose data arrives while it is open borrows what it needs and reads zero slack there, so for setup the
+# latches' data pins are named on lines of their own and the endpoint lines list the other worst ends.
+set latch_ends [dict create]
+if {$check eq "setup"} {
+  foreach pin [all_registers -level_sensitive -data_pins] {
+    dict set latch_ends [get_full_name $pin] 1
+  }
+  foreach name [lsort [dict keys $latch_ends]] {
+    puts "latch_end $name"
+  }
+}
+set paths [find_timing_paths -path_delay $delay -group_path_count [expr {200 + [dict size $latch_ends]}] \
+  -endpoint_path_count 1 -sort_by_slack]
+set listed 0
+foreach path $paths {
+  set end [get_full_name [get_property $path endpoint]]
+  if {[dict exists $latch_ends $end]} continue
+  puts [format "endpoint %s %s %.6f %s" $check $corner [get_property $path slack] $end]
+  if {[incr listed] == 100} break
 }
 
 # worst slack at each data port and the mean clock arrival that the budgets count from, for the models' check

@@ -2,7 +2,11 @@
 """Hold the flow's final timing to the sign-off's, setup at the slow corner and hold at the fast.
 
 The flow must not read the worst slack, its own worst endpoints or the sign-off's worst endpoints better than the
-sign-off does by more than the tolerance. Where it reads them worse, the difference is reported and allowed."""
+sign-off does by more than the tolerance. Where it reads them worse, the difference is reported and allowed.
+
+A latch whose data arrives while it is open borrows what it needs, so both timers read its data pin at zero slack,
+and thousands of such pins tie at the top of either list in no fixed order. The setup lists leave out the pins that
+the report names on latch_end lines; the worst slack still counts them."""
 import argparse
 import re
 import sys
@@ -12,13 +16,22 @@ CHECKS = ("setup", "hold")
 
 def read_flow(paths):
     endpoints = {}
+    latches = set()
+    worst = {}
     for path in paths:
         with open(path) as handle:
             for line in handle:
                 match = re.match(r"endpoint (setup|hold) (slow|fast) (\S+) (\S+)$", line.strip())
                 if match:
                     endpoints.setdefault(match.group(1), {})[match.group(4)] = float(match.group(3))
-    return endpoints
+                match = re.match(r"latch_end (\S+)$", line.strip())
+                if match:
+                    latches.add(match.group(1))
+                match = re.match(r"worst slack (max|min) (-?\d+\.\d+)$", line.strip())
+                if match:
+                    check = "setup" if match.group(1) == "max" else "hold"
+                    worst[check] = min(float(match.group(2)), worst.get(check, float("inf")))
+    return endpoints, latches, worst
 
 
 def read_signoff(path, delay):
@@ -46,7 +59,7 @@ def main():
 
     failures = 0
     try:
-        flow = read_flow(args.report)
+        flow, latches, flow_worsts = read_flow(args.report)
         tables = {"setup": read_signoff(args.setup, "max"), "hold": read_signoff(args.hold, "min")}
     except (OSError, ValueError) as error:
         print(f"FAIL  {error}")
@@ -64,7 +77,8 @@ def main():
             failures += 1
             continue
 
-        flow_worst = min(ours.values())
+        # the report's worst slack line counts every end, the latches' too
+        flow_worst = min(min(ours.values()), flow_worsts.get(check, float("inf")))
         signoff_worst = min(signoff.values())
         difference = flow_worst - signoff_worst
         status = "pass" if difference <= args.tolerance else "FAIL"
@@ -72,7 +86,18 @@ def main():
         print(f"{status}  {check}: worst slack {flow_worst:.3f} ns in the flow, {signoff_worst:.3f} ns at sign-off, "
               f"{difference * 1000:+.0f} ps")
 
-        # the flow's worst endpoints, then the sign-off's
+        # the flow's worst endpoints, then the sign-off's, for setup without the latches' data pins
+        if check == "setup" and latches:
+            left_out = len(latches & set(signoff))
+            print(f"info  setup: {left_out} latch data pins at sign-off and {len(latches & set(ours))} in the flow's "
+                  f"lines left out of the endpoint lists")
+            ours = {pin: slack for pin, slack in ours.items() if pin not in latches}
+            signoff = {pin: slack for pin, slack in signoff.items() if pin not in latches}
+            if len(ours) < args.count:
+                print(f"FAIL  {check}: {len(ours)} endpoint lines in the final report without latches, "
+                      f"{args.count} expected")
+                failures += 1
+                continue
         flow_first = sorted(ours, key=ours.get)[:args.count]
         signoff_first = sorted(signoff, key=signoff.get)[:args.count]
         offsets = []
