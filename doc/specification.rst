@@ -218,7 +218,7 @@ Farrow lanes
 
 Each lane interpolates its on-time point and its midpoint, for I and Q, with a
 cubic (Catmull-Rom) interpolator in Horner form, so there are four identical
-interpolators per lane. The taps are x_-1, x_0, x_1, x_2 (12-bit signed, from
+interpolators per lane. The taps are ``x_-1``, ``x_0``, ``x_1``, ``x_2`` (12-bit signed, from
 taps k = 0 to 3) and mu is the 12-bit fraction (value mu / 4096).
 
 .. list-table::
@@ -232,8 +232,8 @@ taps k = 0 to 3) and mu is the 12-bit fraction (value mu / 4096).
      - window read into the tap registers
      - 4 x 12
    * - T2
-     - c1 = x_1 - x_-1; c2 = 2 x_-1 - 5 x_0 + 4 x_1 - x_2;
-       c3 = -x_-1 + 3 x_0 - 3 x_1 + x_2; x_0 is carried
+     - ``c1 = x_1 - x_-1``; ``c2 = 2 x_-1 - 5 x_0 + 4 x_1 - x_2``;
+       ``c3 = -x_-1 + 3 x_0 - 3 x_1 + x_2``; ``x_0`` is carried
      - 13, 16, 16, 12
    * - T3
      - h2 = 16 c2 + ((mu c3) >>> 8)
@@ -247,7 +247,7 @@ taps k = 0 to 3) and mu is the 12-bit fraction (value mu / 4096).
 
 The coefficients use shifts and adds only. h2 and h1 are in units of 1/16 of
 an input LSB and z in units of 1/32, so y is in units of 1/8. With 12-bit taps
-|y| never exceeds 20,479, so the output saturation never acts; it is kept so
+``|y|`` never exceeds 20,479, so the output saturation never acts; it is kept so
 that the unit's output rule is the same as every other unit's. The lane's clock
 gate stops its pipeline while none of its stages holds a chip.
 
@@ -416,7 +416,7 @@ The phase detector (K3) gives phi, 16 bits signed (2^16 is one turn), from
 (x, y) = (CI, CQ):
 
 1. If x = y = 0, phi = 0.
-2. ax = |x|, ay = |y| (24-bit unsigned); swap = ay > ax; u = max, v = min.
+2. ax = ``|x|``, ay = ``|y|`` (24-bit unsigned); swap = ay > ax; u = max, v = min.
 3. With z the number of leading zeros of u in 24 bits, U = u << z and
    V = v << z (24 bits). The table indices are iu = U[22:18] (0 to 31) and
    iv = V[23:18] (0 to 63).
@@ -482,7 +482,7 @@ between blocks, the loop holds its state.
 
 Up to 13 positions after a block's last one still run on the old word, and
 phi is taken at the block centre, so the applied phase leaves the interpolated
-line by at most (Lp/2 + 13) |w_new - w_old|. At a residual of 45 degrees this
+line by at most (Lp/2 + 13) ``|w_new - w_old|``. At a residual of 45 degrees this
 is 0.85 degree with the default gains. The interpolation does not correct it.
 
 Acquisition and tracking
