@@ -12,7 +12,26 @@ empty build folder. Its sign-off figures equal those of release 1.0, run
 ``release-1``, whose layout had no fill (runs of this repository, Release
 1.1 and Release 1.0).
 
-Release 1.3 is signed off by run ``release-6``. It is a fresh layout of the
+Release 1.4 is judged by run ``release-8``, which ends SIGNOFF OPEN on the
+release's power and area goals alone. It is a fresh layout of the RTL with
+the chip buffer's descriptor store and the SRAM wrappers' BIST re-entry on
+release 1.1's outline, pins, supplies and grid, so the abstract and the
+constraints' names are unchanged, but every cell's place and the clock trees
+are new, and its views replace those of every earlier release. Its port
+figures and models are those of runs, Release 1.4: the models lie within
+0.065 ns of the flow's port slack with the fill, setup at the worst
+flip-flop is +0.398 ns and hold +0.076 ns at sign-off, and the hand-off
+constraints count the budgets of ``clk`` from
+``u_carrier.u_correlator.magnitude_i[0]`` and those of ``cfg_clk`` from
+``u_regs.shadow_pl_seq[86]``. The block now holds 8,652 positive-level
+latches (``sg13g2_dlhrq_1``) in ``u_buffer.u_segments``, each bank entry
+opened through its own clock gate. They borrow: the latch read in run
+release-7 took 1.73 ns of the 3.73 ns that it may borrow, and the borrow of
+each latch was not listed. A chip that times the block flat must allow time
+borrowing on them, and reads their data pins at zero setup slack. The
+tables below give release 1.1's figures where they name its runs.
+
+Release 1.3 was judged by run ``release-6``. It is a fresh layout of the
 RTL with the status fix on release 1.1's outline, pins, supplies and grid,
 so the abstract and the constraints' names are unchanged, but every cell's
 place and the clock trees are new, and its views must replace those of
@@ -306,10 +325,11 @@ six sizes, which meet their rules with less fill, and which hold Metal5
 below its 60% maximum.
 
 The density of each layer over the outline and in the 800 um windows that
-the PDK's rules step by 400 um is given below (``make density``, run
-``density-2``). The rules ask for 35% to 60% over the outline and 25% to 75%
-in every window on Metal1 to Metal5, 25% to 70% over the outline on TopMetal1
-and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
+the PDK's rules step by 400 um is given below for release 1.4 (``make
+density`` on the layout of run ``release-8``). The rules ask for 35% to 60%
+over the outline and 25% to 75% in every window on Metal1 to Metal5, 25% to
+70% over the outline on TopMetal1 and TopMetal2, 35% to 55% and 25% to 65%
+on Activ, and 15% on GatPoly.
 
 .. list-table::
    :header-rows: 1
@@ -322,46 +342,46 @@ and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
      - Of which fill
      - Rules
    * - Activ
-     - 35.83%
-     - 33.05%
-     - 40.25%
+     - 37.39%
+     - 33.04%
+     - 42.00%
      - 0
      - met
    * - GatPoly
-     - 21.91%
-     - 17.88%
-     - 24.15%
+     - 20.22%
+     - 16.93%
+     - 22.28%
      - 0
      - met
    * - Metal1
-     - 40.99%
-     - 38.79%
-     - 43.54%
-     - 9.44%
+     - 40.49%
+     - 38.26%
+     - 41.92%
+     - 6.08%
      - met
    * - Metal2
-     - 38.03%
-     - 28.47%
-     - 43.33%
-     - 19.67%
+     - 35.13%
+     - 27.83%
+     - 42.50%
+     - 15.94%
      - met
    * - Metal3
-     - 36.34%
-     - 27.96%
-     - 41.08%
-     - 12.57%
-     - met
+     - 34.17%
+     - 27.34%
+     - 41.06%
+     - 9.17%
+     - windows met; 35% over the outline not met, left to the chip
    * - Metal4
-     - 45.38%
-     - 34.71%
-     - 52.38%
-     - 24.01%
+     - 41.21%
+     - 31.39%
+     - 50.72%
+     - 18.05%
      - met
    * - Metal5
-     - 55.69%
-     - 38.57%
-     - 67.24%
-     - 37.97%
+     - 52.21%
+     - 37.35%
+     - 66.83%
+     - 33.05%
      - met
    * - TopMetal1
      - 51.45%
@@ -376,17 +396,18 @@ and TopMetal2, 35% to 55% and 25% to 65% on Activ, and 15% on GatPoly.
      - 0
      - TM2.c not met, left to the chip
 
-The block alone meets every density minimum of Metal1 to Metal5 and
-TopMetal1, over its outline and in every window that lies inside it, and the
-PDK's density deck flags TM2.c alone (run ``density-2``). The
-lowest Metal2 window (800 to 1600 um east, 1014.4 to 1814.4 um north) covers
-the centre column between the SRAM stacks, where the buffer's SRAM buses
-leave the channels, and holds 28.47% against 25%.
+Release 1.4's block alone meets every window rule of Metal1 to Metal5 and
+every minimum over its outline but two: TopMetal2 (TM2.c, 25%), which the
+requirements leave to the chip, and Metal3, at 34.17% against 35%.
+Metal3's wires cover 25.00% of the outline against 23.77% on
+release 1.1's layout, and its fill 9.17% against 12.57%, where release 1.1
+reached 36.34% (run ``density-2``, where the PDK's density deck flagged
+TM2.c alone); where the fill lost its room was not traced.
 
-The one minimum that the block does not reach is TopMetal2 (TM2.c, 25% over
-the outline), since the requirements leave TopMetal2 to the chip and the
-block carries none. The chip must bring TopMetal2 over the block, its own
-grid or fill, so that the chip's TopMetal2 meets the rule. The chip's fill
+The chip must bring TopMetal2 over the block, its own grid or fill, so that
+the chip's TopMetal2 meets the rule. The Metal3 minimum is a rule over the
+whole chip: the chip's Metal3 outside the block must make up the 0.83% of
+the block's outline (about 37,800 um2) that the block lacks. The chip's fill
 around the block must keep the spacings above from the block's outline. An
 800 um window of the chip that reaches past the outline takes the block's
 figures inside it and the chip's fill outside.

@@ -316,10 +316,41 @@ the row names a sign-off run.
      - 1,189 tracks at global route
      - 0 (router)
      - 2.331 and 1.201 of SRAM
+   * - `CI of release 1.4 <ci-5.rst>`_, runs ci-9 to ci-11
+     - CI steps; run ci-11 20 of 20 in 807 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - `Release 1.4, first sign-off <release-7.rst>`_, run release-7, commit
+       419b401
+     - GDS, sign-off SIGNOFF OPEN (28 passed, the goals open), 10 of 12
+       parts of ``make signoff`` (timing with the fill and the correlation
+       check failed)
+     - +0.233 (sign-off, flip-flop endpoints; latches borrow), -0.211 with
+       fill (flow)
+     - 0
+     - +0.076 (sign-off)
+     - 0 (router)
+     - 0 with the main and extra rules
+     - 2.331 and 1.201 of SRAM
+   * - `Release 1.4 <release-8.rst>`_, trial build try1 and run release-8,
+       commit 6a886dd
+     - GDS, sign-off SIGNOFF OPEN (28 passed, the goals open), 12 of 12
+       parts of ``make signoff``
+     - +0.398 (sign-off, flip-flop endpoints; latches borrow), +0.198 with
+       fill (flow)
+     - 0
+     - +0.076 (sign-off)
+     - 0 (router)
+     - 0 with the main and extra rules
+     - 2.334 and 1.201 of SRAM
 
-``signoff.csv`` holds the figures of release 1.3's sign-off run release-6
+``signoff.csv`` holds the figures of release 1.4's sign-off run release-8
 (rows ``tcr``), which ``signoff run --record`` wrote in place of those of run
-fill, and the rows ``tcr-eco`` of release 1.2's ECO runs eco-7 and eco-8,
+release-6, and the rows ``tcr-eco`` of release 1.2's ECO runs eco-7 and eco-8,
 whose configuration stays at commit 7a38a94. The record check of a later run
 compares its figures with the rows of its own name.
 
@@ -327,5 +358,6 @@ The placement picture ``placed.png`` is drawn from the placed DEF by
 ``scripts/draw_placement.py``: SRAMs grey, u_window yellow, u_lane0 and
 u_lane1 green, u_timing cyan, u_carrier magenta, u_buffer blue, u_regs orange.
 ``routed.png`` is drawn the same way from the final DEF, with filler in light
-grey, from the layout of release 1.3 (run release-6);
-``routed-1.1.png`` is release 1.1's.
+grey, from the layout of release 1.4 (trial build try1, whose files equal
+those of run release-8); ``routed-1.3.png`` is release 1.3's and
+``routed-1.1.png`` release 1.1's.
