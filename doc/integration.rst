@@ -398,8 +398,10 @@ on Activ, and 15% on GatPoly.
 
 Release 1.4's block alone meets every window rule of Metal1 to Metal5 and
 every minimum over its outline but two: TopMetal2 (TM2.c, 25%), which the
-requirements leave to the chip, and Metal3, at 34.17% against 35%.
-Metal3's wires cover 25.00% of the outline against 23.77% on
+requirements leave to the chip, and Metal3, at 34.17% against 35%. The
+PDK's density deck (``run_drc.py --density_only``, run by hand on the merged
+GDS of run ``release-8`` in 967 s) gives the same figures and flags M3.j and
+TM2.c alone. Metal3's wires cover 25.00% of the outline against 23.77% on
 release 1.1's layout, and its fill 9.17% against 12.57%, where release 1.1
 reached 36.34% (run ``density-2``, where the PDK's density deck flagged
 TM2.c alone); where the fill lost its room was not traced.

@@ -110,6 +110,28 @@ fast corner. Setup with the fill reads 0.000 ns in every mode and corner for
 the same reason as at sign-off. The models lie within 0.065 ns of the flow's
 port slack with the fill in every group.
 
+Density
+-------
+
+``make density`` on the run's merged GDS, and the PDK's density deck run by
+hand on it (``run_drc.py --density_only --density_thr=4``, 967 s):
+
+.. code-block:: text
+
+   Metal2     Density % = 35.13%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 34.17%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 52.21%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+   Violated rules are : {'M3.j', 'TM2.c'}
+
+Every 800 um window of Metal1 to Metal5 meets its rules (lowest Metal3
+window 27.34%, lowest Metal2 window 27.83%). Metal3 over the outline lacks
+0.83% of it, where release 1.1's layout had 36.34% (run density-2): its
+wires cover 25.00% against 23.77% and its fill 9.17% against 12.57%. The
+sign-off does not check density, and the locked limits leave the minima to
+the chip, so the shortfall is written in the integration notes (Fill and
+density) for the chip's Metal3 outside the block to make up.
+
 Against release 1.3
 -------------------
 
@@ -251,6 +273,7 @@ Open
 
 Both goals, 114.8 mW and 1,837,700 um2, are missed and listed in
 ``signoff/pending``; the starting utilization of 70.42% is listed there too.
+Metal3 density over the outline is 34.17% against 35% (Density).
 While the routed repair runs, the paths behind the latches count from the
 latches' opening edge, up to their borrow better than they are; the repair
 sizes nothing down and takes out no buffer for it, and the sign-off and the
