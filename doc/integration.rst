@@ -521,7 +521,7 @@ Scan
 ----
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold
-the ``clk`` flops, 1,278 or 1,279 each, and chain 7 the 524 ``cfg_clk``
+the ``clk`` flops, 1,319 or 1,320 each, and chain 7 the 524 ``cfg_clk``
 flops, so no chain mixes clocks. ``scan_mode`` high opens every clock gate
 through its test pin and takes each reset straight from its pin, and
 ``scan_en`` high shifts. In shift both clocks run at 25 MHz, and the scan

@@ -121,10 +121,10 @@ high, and the carrier returns to acquisition. A ``bist_en`` that is high when
 the core leaves reset counts as rising in the core's first cycle. Each SRAM wrapper then keeps the
 macro's access rule (no access in the cycle before and after A_BIST_EN
 changes), so the first access may be made in the fourth cycle with ``bist_en``
-high, not earlier; an earlier access is dropped. A ``bist_en`` that was high
-for at least two cycles and then low for one cycle only leaves the wrappers in
-BIST mode, and accesses may then be made from the second cycle with
-``bist_en`` high. A read strobe in cycle c gives
+high, not earlier; an earlier access is dropped. A ``bist_en`` that is low
+for one cycle only, after it has been high for two cycles in a row since it
+was last low for two, leaves the wrappers in BIST mode, and accesses may then
+be made from the second cycle with ``bist_en`` high. A read strobe in cycle c gives
 its data on ``bist_rdata`` from cycle c + 4, held until the next read strobe,
 also after ``bist_en`` falls. The read comes back through the functional bank
 multiplexer. When ``bist_en`` falls, the wrappers switch back in the same way.
