@@ -345,7 +345,8 @@ check-floorplan: $(BUILD)/tcr_placed.def $(NETLIST)
 	  --pin-order flow/south_pins.txt
 
 # the check must fail on a placement with an upright lower SRAM, a cell in a halo, misplaced pins, a core far too
-# large for its cells, no window region and no chains, and leave open only a miss that the pending list names
+# large for its cells, no window region, no chains and a latch on no chain, and leave open only a miss that the
+# pending list names
 test-check-floorplan:
 	mkdir -p $(BUILD)
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v \
@@ -359,10 +360,12 @@ test-check-floorplan:
 	grep -q "FAIL  outline: starting utilization 0.0349" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  window: region u_window defined" $(BUILD)/check_floorplan_bad.log
 	grep -q "FAIL  scan: chain 0 runs from scan_in\[0\] through 0 flops" $(BUILD)/check_floorplan_bad.log
+	grep -q "FAIL  scan: 1 of 1 flip-flops and latches on no chain (1 latches)" $(BUILD)/check_floorplan_bad.log
 	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --netlist tests/cases/floorplan_bad.v \
-	  --config flow/config.mk --pin-order flow/south_pins.txt --pending tests/cases/floorplan/pending_utilization \
+	  --config flow/config.mk --pin-order flow/south_pins.txt --pending tests/cases/floorplan/pending_listed \
 	  > $(BUILD)/check_floorplan_open.log
 	grep -q "OPEN  outline: starting utilization 0.0349" $(BUILD)/check_floorplan_open.log
+	grep -q "OPEN  scan: 1 of 1 flip-flops and latches on no chain" $(BUILD)/check_floorplan_open.log
 	grep -q "FAIL  keep-outs: 1 cells inside an SRAM" $(BUILD)/check_floorplan_open.log
 	@echo "check_floorplan fails on tests/cases/floorplan_bad.def as it should"
 

@@ -522,7 +522,8 @@ Scan
 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6 hold
 the ``clk`` flops, 1,319 or 1,320 each, and chain 7 the 524 ``cfg_clk``
-flops, so no chain mixes clocks. ``scan_mode`` high opens every clock gate
+flops, so no chain mixes clocks. The 8,652 descriptor latches of
+``u_buffer.u_segments`` are on no chain. ``scan_mode`` high opens every clock gate
 through its test pin and takes each reset straight from its pin, and
 ``scan_en`` high shifts. In shift both clocks run at 25 MHz, and the scan
 ports have budgets of half that period (``tcr_shift.sdc``). In application

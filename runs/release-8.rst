@@ -102,7 +102,10 @@ All twelve parts of ``make signoff`` passed:
    12 passed, 0 failed
 
 The floorplan check passed 59 items and shows the starting utilization as
-open (70.42%, listed in ``signoff/pending``). With the fill extracted as
+open (70.42%, listed in ``signoff/pending``). The same check with its
+later full-scan item, run on this run's placed DEF, reads
+``OPEN  scan: 8652 of 18412 flip-flops and latches on no chain (8652
+latches)`` under the key ``full_scan``, with 59 passed and 2 open. With the fill extracted as
 grounded metal, the worst flip-flop end at the slow corner keeps +0.198 ns
 (``u_lane0.u_mid_q.y[8]``; the BIST read data ``bist_rdata[46]`` +0.209 ns),
 where run release-7 had -0.211 ns; hold with the fill is +0.069 ns at the

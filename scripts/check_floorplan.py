@@ -372,6 +372,13 @@ def trace_chains(design, settings, failures):
     failures.check(not missing, "scan: %d of %d scan flops on no chain%s" % (
         len(missing), len(scan_flops), (", such as " + sorted(missing)[0]) if missing else ""))
     failures.check(not twice, "scan: %d flops on more than one chain" % len(twice))
+    # full scan: every flip-flop and latch of the kit's cells lies on a chain
+    storage = {name: component["master"] for name, component in components.items()
+               if re.match(r"sg13g2_(s?df|dl[hl])", component["master"])}
+    off_chain = sorted(name for name in storage if name not in on_chain)
+    latches = [name for name in off_chain if re.match(r"sg13g2_dl[hl]", storage[name])]
+    failures.check(not off_chain, "scan: %d of %d flip-flops and latches on no chain (%d latches)%s" % (
+        len(off_chain), len(storage), len(latches), (", such as " + off_chain[0]) if off_chain else ""), "full_scan")
     by_clock = defaultdict(list)
     for clock, length in lengths.values():
         by_clock[clock].append(length)
