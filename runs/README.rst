@@ -316,8 +316,8 @@ the row names a sign-off run.
      - 1,189 tracks at global route
      - 0 (router)
      - 2.331 and 1.201 of SRAM
-   * - `CI of release 1.4 <ci-5.rst>`_, runs ci-9 to ci-11
-     - CI steps; run ci-11 20 of 20 in 807 s
+   * - `CI of release 1.4 <ci-5.rst>`_, runs ci-9 to ci-12
+     - CI steps; run ci-11 20 of 20 in 807 s, run ci-12 20 of 20 in 760 s
      - n/a
      - n/a
      - n/a

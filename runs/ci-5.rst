@@ -35,6 +35,12 @@ release 1.3.
      - 20 of 20
      - 807 s (13.5 minutes)
      - the DRC of run release-8's sign-off
+   * - ``ci-12``
+     - 2a6f382
+     - 20 of 20; ``check-floorplan`` shows the starting utilization and
+       the 8,652 descriptor latches on no chain as open items
+     - 760 s (12.7 minutes)
+     - nothing
 
 In run ``ci-11`` the layout steps took 666 s from synthesis to the final
 stage (route 306 s), and the sign-off's bench, coverage and mutant checks
